@@ -222,7 +222,8 @@ The payload never changes them.
 Token order
 -----------
 
-Tokens are numbered from each batch start. Token n of a batch is the
+Tokens are numbered from each batch start, modulo 65536 (the index is 16 bits
+wide and wraps). Token n of a batch is the
 (n div 8)-th packet (bubbles included, configuration packets not) of the port
 of slice n mod 8. A bubble takes its number and carries no token. Upstream
 must present tokens in this interleave, and all four routers of the chip must
@@ -366,7 +367,8 @@ If `xs_gnt_valid` is high at the slice port in cycle c, the slice drives flit 0
 of the transfer on `xs_*` in cycle c + 3 and flits 1 to 31 in the following 31
 cycles, `xs_valid` high and `xs_last` on flit 31. A transfer never stalls. From
 cycle c + 2 `xs_req` shows the pending set less the granted destinations, or
-another ready token, and it changes at no other time. The scheduler grants the
+another ready token. While not zero, `xs_req` changes at no other time, and it
+may rise from zero in any cycle. The scheduler grants the
 same source again no earlier than cycle c + 32, and a destination no earlier
 than 32 cycles after its previous grant. A source serves its ready tokens in
 any order. Its staging slot is freed after the read of flit 31 of the pass that
