@@ -408,7 +408,9 @@ Egress packets
 Each granted expert of a token gets one egress packet on the slice that owns it:
 a descriptor flit, then the 32 payload flits, `eg_last` on the last, 33 flits in
 all. Queues of the 16 local experts are served round robin, and each queue is in
-arrival order.
+arrival order. The interleave across experts depends on when descriptors arrive,
+so it is free; the order within one expert's queue and the delivery of every
+descriptor exactly once are fixed.
 
 .. list-table:: Descriptor flit
    :header-rows: 1
