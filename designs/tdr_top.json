@@ -77,7 +77,8 @@
   "model": "model/tdr_model.py",
   "macros": [
     "fakeram_256x128",
-    "fakeram7_128x64"
+    "fakeram7_128x64",
+    "tdr_slice"
   ],
   "platform": "asap7",
   "flow": {

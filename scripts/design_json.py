@@ -35,7 +35,7 @@ PLUSARGS = [f"+test={run}" for run in RUNS]
 MACROS = ["fakeram_256x128", "fakeram7_128x64"]
 
 
-def design(top, files, bench_entry, flow_dir):
+def design(top, files, bench_entry, flow_dir, macros):
     return {
         "top": top,
         "files": files,
@@ -46,7 +46,7 @@ def design(top, files, bench_entry, flow_dir):
         "bench": bench_entry,
         "spec": "doc/specification.rst",
         "model": "model/tdr_model.py",
-        "macros": MACROS,
+        "macros": macros,
         "platform": "asap7",
         "flow": {"config": f"{flow_dir}/config.mk", "sdc": [f"constraints/{top}.func.sdc", f"constraints/{top}.shift.sdc"]},
         "goal": {"figure": "bench_cycles_per_token", "claimed": None},
@@ -60,8 +60,9 @@ slice_bench = {"top": "tdr_tb", "files": rtl(TOP_UNITS) + bench(BENCH), "inc": [
                "timescale": "1ns/1ps", "instance": "dut.u_slice0", "plusargs": PLUSARGS}
 
 outputs = {
-    "designs/tdr_top.json": design("tdr_top", rtl(WRAPPERS + SLICE_UNITS + TOP_UNITS), top_bench, "flow/tdr_top"),
-    "designs/tdr_slice.json": design("tdr_slice", rtl(WRAPPERS + SLICE_UNITS), slice_bench, "flow/tdr_slice"),
+    "designs/tdr_top.json": design("tdr_top", rtl(WRAPPERS + SLICE_UNITS + TOP_UNITS), top_bench, "flow/tdr_top",
+                                   MACROS + ["tdr_slice"]),
+    "designs/tdr_slice.json": design("tdr_slice", rtl(WRAPPERS + SLICE_UNITS), slice_bench, "flow/tdr_slice", MACROS),
 }
 for path, content in outputs.items():
     (ROOT / path).write_text(json.dumps(content, indent=2) + "\n")

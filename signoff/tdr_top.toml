@@ -1,0 +1,31 @@
+include = "signoff/tdr_top.limits.toml"
+design = "designs/tdr_top.json"
+patience = 4
+
+[files]
+synth = "build/flow/tdr_top/1_synth.v"
+odb = "build/flow/tdr_top/6_final.odb"
+gds = "build/flow/tdr_top/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/tdr_top.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/tdr_top.shift.sdc"]
+
+# MACROS
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["tb/models/fakeram7_128x64.sv"]
+
+[[macro]]
+name = "tdr_slice"
+lef = "build/flow/tdr_slice/tdr_slice.lef"
+gds = "build/flow/tdr_slice/6_final.gds"
+lib = { slow = "build/flow/tdr_slice/tdr_slice_slow.lib", fast = "build/flow/tdr_slice/tdr_slice_fast.lib", typical = "build/flow/tdr_slice/tdr_slice_typical.lib" }
