@@ -235,7 +235,9 @@ Configuration
 
 Configuration packets are accepted on slice 0. One takes effect at the next
 round boundary, that is just before slice 0's next token or bubble in the
-order, so it applies to tokens from that one on.
+order, so it applies to tokens from that one on. Several configuration packets
+before one boundary take effect in their order, and each batch start among them
+starts a batch of its own.
 
 .. list-table::
    :header-rows: 1
@@ -442,7 +444,9 @@ reset low for at least 16 cycles of `clk_core`.
 
 `ig_ready` and `eg_valid` are gated by the local reset register, so they are low
 from the edge at which it asserts, and the logic behind them resets at the next
-edge. No port completes a transfer while the logic behind it is in reset.
+edge. A transfer at that edge itself still completes and counts (for the egress,
+a last flit taken there is sent in full). No port completes a transfer while the
+logic behind it is in reset.
 
 `rst_core_n` resets the whole block, the egress side included, and empties it:
 tokens in staging, token stores and queues are lost, and the configuration

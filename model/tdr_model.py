@@ -132,7 +132,7 @@ class TokenResult:
 
 
 class RouterModel:
-    def __init__(self, cand_depth=12):
+    def __init__(self, cand_depth=10):
         if not 10 <= cand_depth <= 16:
             raise ValueError("CAND_DEPTH must be 10 to 16")
         self.cand_depth = cand_depth
@@ -305,7 +305,7 @@ def format_descriptor(descriptor):
 def main(argv=None):
     parser = argparse.ArgumentParser(description="Katydid-TDR reference model of the slot decisions")
     parser.add_argument("stimulus", help="stimulus file, one packet per line")
-    parser.add_argument("--cand-depth", type=int, default=12)
+    parser.add_argument("--cand-depth", type=int, default=10)
     parser.add_argument("--flits", action="store_true", help="also print the egress packet flits")
     args = parser.parse_args(argv)
 

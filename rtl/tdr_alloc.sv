@@ -401,6 +401,14 @@ module tdr_alloc (
   assign live_busy = (live[batch + 2'd1] != 10'd0);
 
   // CHECKS
+  logic checks_armed;                       // checks start at the first reset
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   logic [2:0][7:0] latency_probe;
   logic [7:0]      probe_now;
 
@@ -420,7 +428,7 @@ module tdr_alloc (
 
   for (genvar s = 0; s < 8; s++) begin : gen_slice_check
     always_ff @(posedge clk) begin
-      if (!rst) begin
+      if (checks_armed && !rst) begin
         // A beat taken from a slice that the walk waits for is granted on gr three cycles later
         first_grant_latency: assert (!latency_probe[2][s] || (gr_valid[s] && gr_grant && gr_rank == 4'd0));
         if (cq_valid[s] && cq_ready[s]) begin
@@ -433,14 +441,14 @@ module tdr_alloc (
 
   for (genvar b = 0; b < 4; b++) begin : gen_batch_check
     always_ff @(posedge clk) begin
-      if (!rst) begin
+      if (checks_armed && !rst) begin
         credits_match_deliveries: assert (10'(released[b]) <= live[b] + 10'(live_add && batch == 2'(b)));
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (!rst) begin
+    if (checks_armed && !rst) begin
       one_slice_per_step: assert (walk_hot != 8'd0 && (walk_hot & (walk_hot - 8'd1)) == 8'd0);
     end
   end

@@ -63,8 +63,16 @@ module tdr_alloc_queue #(
   end
 
   // CHECKS
+  logic checks_armed;                       // checks start at the first reset
+
   always_ff @(posedge clk) begin
-    if (!rst) begin
+    if (rst) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (checks_armed && !rst) begin
       no_overflow: assert (!push || fill < 3'd4);
       no_underflow: assert (!pop || fill != 3'd0);
     end

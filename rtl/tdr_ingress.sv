@@ -197,8 +197,10 @@ module tdr_ingress (
       case (state)
         PARSE_CONTROL: begin
           count <= '0;
-          if (head_take && !head_last)
-            state <= (kind == KIND_TOKEN) ? PARSE_SCORES : PARSE_DISCARD;
+          if (head_take && !head_last && kind == KIND_TOKEN)
+            state <= PARSE_SCORES;
+          else if (head_take && !head_last)
+            state <= PARSE_DISCARD;
         end
 
         PARSE_SCORES: begin
@@ -207,7 +209,10 @@ module tdr_ingress (
               state <= PARSE_CONTROL;
             end else if (last_score) begin
               count <= '0;
-              state <= head_last ? PARSE_PAD : PARSE_PAYLOAD;
+              if (head_last)
+                state <= PARSE_PAD;
+              else
+                state <= PARSE_PAYLOAD;
             end else begin
               count <= count + 5'd1;
             end
@@ -217,8 +222,10 @@ module tdr_ingress (
         PARSE_PAYLOAD: begin
           if (head_take) begin
             count <= count + 5'd1;
-            if (count == 5'd31)
-              state <= head_last ? PARSE_CONTROL : PARSE_DISCARD;
+            if (count == 5'd31 && head_last)
+              state <= PARSE_CONTROL;
+            else if (count == 5'd31)
+              state <= PARSE_DISCARD;
             else if (head_last)
               state <= PARSE_PAD;
           end

@@ -1,6 +1,6 @@
 // One dispatch slice: ingress, top-k, staging and crossbar source, token store, descriptor queue and egress.
 module tdr_slice #(
-  parameter int CAND_DEPTH = 12
+  parameter int CAND_DEPTH = 10
 ) (
   input  logic         clk_core,
   input  logic         clk_egress,

@@ -1,4 +1,4 @@
-// Token dispatch router: eight slices around the allocator and the crossbar.
+// Token dispatch router with eight slices around the allocator and the crossbar.
 module tdr_top (
   input  logic         clk_core,
   input  logic         clk_egress,

@@ -21,13 +21,19 @@ module tdr_topk #(
   localparam int GROUP = 4;
 
   // Numbers map to an unsigned key that orders like the value. Negative zero
-  // takes the key of positive zero and every NaN takes key 0, below -inf.
-  function automatic logic [15:0] rank_key(input logic [15:0] score);
-    logic is_nan;
-    logic negative;
-    is_nan = (&score[14:7]) & (|score[6:0]);
-    negative = score[15] & (|score[14:0]);
-    if (is_nan)
+  // takes the key of positive zero and every NaN takes key 0, below -inf. The
+  // two class bits are kept beside each stored score, so the merge builds its
+  // keys in one gate level.
+  function automatic logic is_nan(input logic [14:0] magnitude);
+    is_nan = (&magnitude[14:7]) & (|magnitude[6:0]);
+  endfunction
+
+  function automatic logic is_negative(input logic [15:0] score);
+    is_negative = score[15] & (|score[14:0]);
+  endfunction
+
+  function automatic logic [15:0] rank_key(input logic [15:0] score, input logic nan, input logic negative);
+    if (nan)
       rank_key = 16'h0000;
     else if (negative)
       rank_key = ~score;
@@ -73,15 +79,21 @@ module tdr_topk #(
 
   // SORT FOUR SCORES
   logic [GROUP-1:0][15:0]      half_score;
+  logic [GROUP-1:0]            half_nan;
+  logic [GROUP-1:0]            half_negative;
   logic [GROUP-1:0][15:0]      half_key;
   logic [GROUP-1:0][GROUP-1:0] beaten;        // [a][b]: score b ranks above score a
   logic [GROUP-1:0][1:0]       half_rank;
   logic [GROUP-1:0][15:0]      sorted_score;
   logic [GROUP-1:0][1:0]       sorted_local;
+  logic [GROUP-1:0]            sorted_nan;
+  logic [GROUP-1:0]            sorted_negative;
 
   for (genvar a = 0; a < GROUP; a++) begin : g_half
     assign half_score[a] = flit_upper ? flit_scores[64 + 16*a +: 16] : flit_scores[16*a +: 16];
-    assign half_key[a] = rank_key(half_score[a]);
+    assign half_nan[a] = is_nan(half_score[a][14:0]);
+    assign half_negative[a] = is_negative(half_score[a]);
+    assign half_key[a] = rank_key(half_score[a], half_nan[a], half_negative[a]);
   end
 
   // Equal keys keep their order, so the earlier score wins a tie
@@ -109,6 +121,8 @@ module tdr_topk #(
     assign sorted_score[p] = ({16{pick[0]}} & half_score[0]) | ({16{pick[1]}} & half_score[1])
                            | ({16{pick[2]}} & half_score[2]) | ({16{pick[3]}} & half_score[3]);
     assign sorted_local[p] = {pick[2] | pick[3], pick[1] | pick[3]};
+    assign sorted_nan[p] = |(pick & half_nan);
+    assign sorted_negative[p] = |(pick & half_negative);
   end
 
   // GROUP REGISTER
@@ -118,6 +132,8 @@ module tdr_topk #(
   logic [3:0]             group_flit;
   logic [GROUP-1:0][15:0] group_score;
   logic [GROUP-1:0][1:0]  group_local;
+  logic [GROUP-1:0]       group_nan;
+  logic [GROUP-1:0]       group_negative;
   logic                   group_clk;
 
   always_ff @(posedge clk) begin
@@ -140,12 +156,16 @@ module tdr_topk #(
     group_flit <= flit_index;
     group_score <= sorted_score;
     group_local <= sorted_local;
+    group_nan <= sorted_nan;
+    group_negative <= sorted_negative;
   end
 
   // MERGE INTO THE LIST
   logic [CAND_DEPTH-1:0][15:0]      list_score_q;
   logic [CAND_DEPTH-1:0][6:0]       list_expert_q;
   logic [CAND_DEPTH-1:0]            list_valid_q;
+  logic [CAND_DEPTH-1:0]            list_nan_q;
+  logic [CAND_DEPTH-1:0]            list_negative_q;
   logic [CAND_DEPTH-1:0]            old_valid;
   logic [CAND_DEPTH-1:0][15:0]      old_key;
   logic [GROUP-1:0][15:0]           new_key;
@@ -156,17 +176,19 @@ module tdr_topk #(
   logic [CAND_DEPTH-1:0][15:0]      merged_score;
   logic [CAND_DEPTH-1:0][6:0]       merged_expert;
   logic [CAND_DEPTH-1:0]            merged_valid;
+  logic [CAND_DEPTH-1:0]            merged_nan;
+  logic [CAND_DEPTH-1:0]            merged_negative;
   logic                             list_clk;
 
   for (genvar j = 0; j < GROUP; j++) begin : g_new
-    assign new_key[j] = rank_key(group_score[j]);
+    assign new_key[j] = rank_key(group_score[j], group_nan[j], group_negative[j]);
     assign new_expert[j] = {group_flit, group_upper, group_local[j]};
   end
 
   // Every new score has a higher expert index than the list, so the list wins ties
   for (genvar i = 0; i < CAND_DEPTH; i++) begin : g_old
     assign old_valid[i] = list_valid_q[i] & ~group_first;
-    assign old_key[i] = rank_key(list_score_q[i]);
+    assign old_key[i] = rank_key(list_score_q[i], list_nan_q[i], list_negative_q[i]);
     for (genvar j = 0; j < GROUP; j++) begin : g_above
       assign above[i][j] = ~old_valid[i] | (new_key[j] > old_key[i]);
     end
@@ -178,6 +200,8 @@ module tdr_topk #(
     logic [GROUP:0][15:0]  old_score_term;
     logic [GROUP:0][6:0]   old_expert_term;
     logic [GROUP:0]        old_valid_term;
+    logic [GROUP:0]        old_nan_term;
+    logic [GROUP:0]        old_negative_term;
     logic [GROUP-1:0][15:0] new_score_term;
     logic [GROUP-1:0][6:0]  new_expert_term;
     logic [2*GROUP:0]       sources;
@@ -188,6 +212,8 @@ module tdr_topk #(
         assign old_score_term[m] = '0;
         assign old_expert_term[m] = '0;
         assign old_valid_term[m] = 1'b0;
+        assign old_nan_term[m] = 1'b0;
+        assign old_negative_term[m] = 1'b0;
       end else begin : g_source
         if (m == 0) begin : g_stay
           assign take_old[p][m] = ~above[p][0];
@@ -199,6 +225,8 @@ module tdr_topk #(
         assign old_score_term[m] = {16{take_old[p][m]}} & list_score_q[p-m];
         assign old_expert_term[m] = {7{take_old[p][m]}} & list_expert_q[p-m];
         assign old_valid_term[m] = take_old[p][m] & old_valid[p-m];
+        assign old_nan_term[m] = take_old[p][m] & list_nan_q[p-m];
+        assign old_negative_term[m] = take_old[p][m] & list_negative_q[p-m];
       end
     end
 
@@ -228,6 +256,8 @@ module tdr_topk #(
     end
 
     assign merged_valid[p] = (|old_valid_term) | (|take_new[p]);
+    assign merged_nan[p] = (|old_nan_term) | (|(take_new[p] & group_nan));
+    assign merged_negative[p] = (|old_negative_term) | (|(take_new[p] & group_negative));
     assign sources = {take_old[p], take_new[p]};
 
     always_ff @(posedge clk) begin
@@ -247,6 +277,8 @@ module tdr_topk #(
     list_score_q <= merged_score;
     list_expert_q <= merged_expert;
     list_valid_q <= merged_valid;
+    list_nan_q <= merged_nan;
+    list_negative_q <= merged_negative;
   end
 
   // COMPLETION

@@ -74,6 +74,15 @@ module tdr_xbar (
     .select_source (select_source)
   );
 
+  // CHECKS
+  logic checks_armed;                       // checks start at the first reset
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // DESTINATION SELECT AND OUTPUT REGISTERS
   for (genvar d = 0; d < 8; d++) begin : gen_dest
     logic [7:0]           select_hot;
@@ -133,7 +142,7 @@ module tdr_xbar (
     assign {xd_last[d], xd_side[d], xd_data[d]} = out_flit;
 
     always_ff @(posedge clk) begin
-      if (!rst && active) begin
+      if (checks_armed && !rst && active) begin
         transfer_never_stalls: assert (picked_valid);
       end
     end

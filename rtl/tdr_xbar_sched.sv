@@ -1,4 +1,4 @@
-// Crossbar scheduler with busy counters, token-store credits and a round-robin arbiter per destination.
+// Crossbar scheduler with busy counters, token-store credits and rotating source priority.
 module tdr_xbar_sched (
   input  logic            clk,
   input  logic            rst,
@@ -22,7 +22,7 @@ module tdr_xbar_sched (
   // STATE
   logic [7:0][4:0] dest_count;              // cycles until the destination may be granted again
   logic [7:0][4:0] credit;
-  logic [7:0][7:0] higher;                  // per destination, sources after the last winner
+  logic [7:0]      higher;                  // sources after the first one granted last time
   logic [7:0][7:0] dest_source;             // one-hot source of the last grant per destination
 
   // ELIGIBILITY
@@ -50,6 +50,8 @@ module tdr_xbar_sched (
   end
 
   // ARBITERS, ONE PER DESTINATION
+  // All arbiters share one priority order, so a source takes every open
+  // destination it asks for that no source ahead of it asks for.
   logic [7:0]      dest_grant;
   logic [7:0][7:0] winner;
 
@@ -62,7 +64,7 @@ module tdr_xbar_sched (
       assign request[s] = req[s][d] & source_idle[s];
     end
 
-    assign masked = request & higher[d];
+    assign masked = request & higher;
     assign pool   = (masked != 8'd0) ? masked : request;
 
     assign winner[d]     = pool & ~(pool - 8'd1);
@@ -81,6 +83,24 @@ module tdr_xbar_sched (
     assign source_grant[s] = |mask_next[s];
   end
 
+  // PRIORITY
+  // The first source granted in priority order goes to the back.
+  logic [7:0] granted_ahead;
+  logic [7:0] first_pool;
+  logic [7:0] first_granted;
+
+  assign granted_ahead = source_grant & higher;
+  assign first_pool    = (granted_ahead != 8'd0) ? granted_ahead : source_grant;
+  assign first_granted = first_pool & ~(first_pool - 8'd1);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      higher <= 8'hff;
+    end else if (source_grant != 8'd0) begin
+      higher <= ~((first_granted << 1) - 8'd1);
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       gnt_valid <= 8'd0;
@@ -91,19 +111,17 @@ module tdr_xbar_sched (
     end
   end
 
-  // COUNTERS, CREDITS AND PRIORITY
+  // COUNTERS AND CREDITS
   always_ff @(posedge clk) begin
     if (rst) begin
       dest_count <= '0;
       for (int d = 0; d < 8; d++) begin
         credit[d] <= 5'd16;
-        higher[d] <= 8'hff;
       end
     end else begin
       for (int d = 0; d < 8; d++) begin
         if (dest_grant[d]) begin
           dest_count[d] <= TRANSFER_LAST;
-          higher[d]     <= ~((winner[d] << 1) - 8'd1);
         end else if (dest_busy[d]) begin
           dest_count[d] <= dest_count[d] - 5'd1;
         end
@@ -130,6 +148,14 @@ module tdr_xbar_sched (
   end
 
   // CHECKS
+  logic checks_armed;                       // checks start at the first reset
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   for (genvar d = 0; d < 8; d++) begin : gen_dest_check
     logic [7:0] takers;
 
@@ -138,7 +164,7 @@ module tdr_xbar_sched (
     end
 
     always_ff @(posedge clk) begin
-      if (!rst) begin
+      if (checks_armed && !rst) begin
         one_source_per_dest: assert ((takers & (takers - 8'd1)) == 8'd0);
         credit_in_range: assert (credit[d] <= 5'd16);
         credit_returned_for_a_slot: assert (!credit_return[d] || credit[d] < 5'd16 || dest_grant[d]);

@@ -57,37 +57,49 @@ module tdr_xsrc #(
 
   // OFFER
   logic [2:0] offer_slot;
+  logic [7:0] offer_hot;
+  logic [7:0] offer_after;         // slots after the offered one, for the round robin
   logic [7:0] offer_left;          // pending set of the offered token after this grant
   logic [7:0] candidates;
-  logic [7:0] rotated;
-  logic [2:0] pick_offset;
+  logic [7:0] later;
+  logic [7:0] pool;
+  logic [7:0] pick_hot;
   logic [2:0] pick_slot;
-  logic       pick_valid;
   logic [7:0] pick_pending;
   logic       offer_load;
 
+  logic [7:0] ready_q;
+
+  // A token is offered a cycle after it becomes ready, which keeps the store's
+  // status logic out of the request path. A stale bit can only pick a token
+  // with an empty pending set, which shows as a zero request.
+  always_ff @(posedge clk) begin
+    if (rst)
+      ready_q <= '0;
+    else
+      ready_q <= token_ready;
+  end
+
   assign offer_left = token_pending[8*offer_slot +: 8] & ~grant_mask;
+  assign candidates = grant_valid ? ((ready_q & ~offer_hot) | (offer_hot & {8{|offer_left}})) : ready_q;
+
+  // Round robin from the slot after the one last offered
+  assign later = candidates & offer_after;
+  assign pool = (later != 8'd0) ? later : candidates;
+  assign pick_hot = pool & ~(pool - 8'd1);
 
   always_comb begin
-    candidates = token_ready;
-    if (grant_valid)
-      candidates[offer_slot] = |offer_left;
-  end
-
-  // Round robin from the slot after the one just offered
-  assign rotated = (candidates >> (offer_slot + 3'd1)) | (candidates << (3'd7 - offer_slot));
-
-  always_comb begin
-    pick_offset = '0;
-    for (int i = 7; i >= 0; i--) begin
-      if (rotated[i])
-        pick_offset = 3'(i);
+    pick_slot = '0;
+    pick_pending = '0;
+    for (int s = 0; s < 8; s++) begin
+      if (pick_hot[s]) begin
+        pick_slot = pick_slot | 3'(s);
+        pick_pending = pick_pending | token_pending[8*s +: 8];
+      end
     end
+    if (grant_valid && (pick_hot & offer_hot) != 8'd0)
+      pick_pending = offer_left;
   end
-
-  assign pick_valid = |candidates;
-  assign pick_slot = offer_slot + 3'd1 + pick_offset;
-  assign pick_pending = (grant_valid && pick_slot == offer_slot) ? offer_left : token_pending[8*pick_slot +: 8];
 
   // The request moves only in the cycle after a grant, or when it shows nothing
   assign offer_load = grant_valid | (xs_req == 8'd0);
@@ -96,10 +108,15 @@ module tdr_xsrc #(
     if (rst) begin
       xs_req <= '0;
       offer_slot <= '0;
+      offer_hot <= 8'd1;
+      offer_after <= 8'hfe;
     end else if (offer_load) begin
-      xs_req <= pick_valid ? pick_pending : 8'd0;
-      if (pick_valid)
+      xs_req <= pick_pending;
+      if (pick_hot != 8'd0) begin
         offer_slot <= pick_slot;
+        offer_hot <= pick_hot;
+        offer_after <= ~((pick_hot << 1) - 8'd1);
+      end
     end
   end
 

@@ -1,0 +1,721 @@
+// Top-level self-checking testbench of tdr_top.
+module tdr_tb;
+
+  import tdr_tb_pkg::*;
+
+  // CLOCKS AND RESETS
+  real  period_core = 1.176;
+  real  period_egress = 1.0;
+  logic clk_core = 1'b0;
+  logic clk_egress = 1'b0;
+  logic rst_core_n = 1'b0;
+  logic rst_egress_n = 1'b0;
+
+  // PORTS
+  logic             ig_valid [PORTS];
+  logic             ig_ready [PORTS];
+  logic [127:0]     ig_data [PORTS];
+  logic             ig_last [PORTS];
+  logic             eg_valid [PORTS];
+  logic             eg_ready [PORTS];
+  logic [127:0]     eg_data [PORTS];
+  logic             eg_last [PORTS];
+  logic             eg_ready_wish [PORTS];
+  logic [PORTS-1:0] ready_block = '0;  // the sequence holds these egress ports off
+  logic [3:0]       scan_out;
+
+  logic core_closed;
+  logic core_reopening;
+  logic egress_closed;
+
+  // RUN CONTROL
+  string test_name = "workload";
+  int    seed = 1;
+  real   time_limit = 0.0;
+  bit    running = 1'b0;
+  int    batch_starts = 0;
+
+  // SCORE BUILDING
+  logic [15:0] scores [EXPERTS];
+  int          picked [EXPERTS];
+
+  // Both clocks have their edges on even picoseconds, so bench events placed an odd number of picoseconds
+  // after an edge never meet an edge of the other clock.
+  initial begin
+    void'($value$plusargs("period_ns=%f", period_core));
+    forever #(period_core / 2.0) clk_core = ~clk_core;
+  end
+
+  initial begin
+    #0.3;
+    forever #(period_egress / 2.0) clk_egress = ~clk_egress;
+  end
+
+  // DESIGN
+  tdr_top dut (
+    .clk_core     (clk_core),
+    .clk_egress   (clk_egress),
+    .rst_core_n   (rst_core_n),
+    .rst_egress_n (rst_egress_n),
+    .scan_en      (1'b0),
+    .test_mode    (1'b0),
+    .scan_in      (4'b0),
+    .scan_out     (scan_out),
+    .ig0_valid (ig_valid[0]),
+    .ig0_ready (ig_ready[0]),
+    .ig0_data  (ig_data[0]),
+    .ig0_last  (ig_last[0]),
+    .ig1_valid (ig_valid[1]),
+    .ig1_ready (ig_ready[1]),
+    .ig1_data  (ig_data[1]),
+    .ig1_last  (ig_last[1]),
+    .ig2_valid (ig_valid[2]),
+    .ig2_ready (ig_ready[2]),
+    .ig2_data  (ig_data[2]),
+    .ig2_last  (ig_last[2]),
+    .ig3_valid (ig_valid[3]),
+    .ig3_ready (ig_ready[3]),
+    .ig3_data  (ig_data[3]),
+    .ig3_last  (ig_last[3]),
+    .ig4_valid (ig_valid[4]),
+    .ig4_ready (ig_ready[4]),
+    .ig4_data  (ig_data[4]),
+    .ig4_last  (ig_last[4]),
+    .ig5_valid (ig_valid[5]),
+    .ig5_ready (ig_ready[5]),
+    .ig5_data  (ig_data[5]),
+    .ig5_last  (ig_last[5]),
+    .ig6_valid (ig_valid[6]),
+    .ig6_ready (ig_ready[6]),
+    .ig6_data  (ig_data[6]),
+    .ig6_last  (ig_last[6]),
+    .ig7_valid (ig_valid[7]),
+    .ig7_ready (ig_ready[7]),
+    .ig7_data  (ig_data[7]),
+    .ig7_last  (ig_last[7]),
+    .eg0_valid (eg_valid[0]),
+    .eg0_ready (eg_ready[0]),
+    .eg0_data  (eg_data[0]),
+    .eg0_last  (eg_last[0]),
+    .eg1_valid (eg_valid[1]),
+    .eg1_ready (eg_ready[1]),
+    .eg1_data  (eg_data[1]),
+    .eg1_last  (eg_last[1]),
+    .eg2_valid (eg_valid[2]),
+    .eg2_ready (eg_ready[2]),
+    .eg2_data  (eg_data[2]),
+    .eg2_last  (eg_last[2]),
+    .eg3_valid (eg_valid[3]),
+    .eg3_ready (eg_ready[3]),
+    .eg3_data  (eg_data[3]),
+    .eg3_last  (eg_last[3]),
+    .eg4_valid (eg_valid[4]),
+    .eg4_ready (eg_ready[4]),
+    .eg4_data  (eg_data[4]),
+    .eg4_last  (eg_last[4]),
+    .eg5_valid (eg_valid[5]),
+    .eg5_ready (eg_ready[5]),
+    .eg5_data  (eg_data[5]),
+    .eg5_last  (eg_last[5]),
+    .eg6_valid (eg_valid[6]),
+    .eg6_ready (eg_ready[6]),
+    .eg6_data  (eg_data[6]),
+    .eg6_last  (eg_last[6]),
+    .eg7_valid (eg_valid[7]),
+    .eg7_ready (eg_ready[7]),
+    .eg7_data  (eg_data[7]),
+    .eg7_last  (eg_last[7])
+  );
+
+  // PORT MODELS
+  tdr_tb_reset_track u_core_track (
+    .clk       (clk_core),
+    .rst_n     (rst_core_n),
+    .closed    (core_closed),
+    .reopening (core_reopening)
+  );
+
+  // Either reset stops the egress side, and each goes through its own three-stage synchronizer
+  tdr_tb_reset_track u_egress_track (
+    .clk       (clk_egress),
+    .rst_n     (rst_core_n & rst_egress_n),
+    .closed    (egress_closed),
+    .reopening ()
+  );
+
+  for (genvar p = 0; p < PORTS; p++) begin : g_port
+    tdr_tb_ingress #(.PORT(p)) u_ingress (
+      .clk       (clk_core),
+      .closed    (core_closed),
+      .reopening (core_reopening),
+      .ready     (ig_ready[p]),
+      .valid     (ig_valid[p]),
+      .data      (ig_data[p]),
+      .last      (ig_last[p])
+    );
+
+    tdr_tb_egress #(.PORT(p)) u_egress (
+      .clk        (clk_egress),
+      .closed     (egress_closed),
+      .valid      (eg_valid[p]),
+      .data       (eg_data[p]),
+      .last       (eg_last[p]),
+      .ready      (eg_ready[p]),
+      .ready_wish (eg_ready_wish[p])
+    );
+
+    assign eg_ready[p] = eg_ready_wish[p] & ~ready_block[p];
+  end
+
+  // WATCHDOGS
+  always @(posedge clk_core) begin
+    if (running) begin
+      if ($realtime > time_limit)
+        fail_run("time limit of the run reached");
+      else if ($realtime - state.last_activity > 5000.0 * period_core)
+        fail_run("no transfer on any port for 5000 cycles");
+      else if (state.error_count > ERROR_LIMIT)
+        fail_run("error limit reached");
+    end
+  end
+
+  // VERDICT
+  task automatic end_run();
+    real cycles;
+    if (test_name == "workload") begin
+      if (state.first_ingress_time < 0.0)
+        cycles = $realtime / period_core;
+      else if (state.last_egress_time < state.first_ingress_time)
+        cycles = ($realtime - state.first_ingress_time) / period_core;
+      else
+        cycles = (state.last_egress_time - state.first_ingress_time) / period_core;
+      $display("tokens %0d, core cycles %0.1f", state.tokens_built, cycles);
+      $display("FIGURE cycles_per_token %0.3f", cycles / real'(state.tokens_built > 0 ? state.tokens_built : 1));
+    end
+    $display("packets checked %0d, cut by a reset %0d", state.received, state.eg_cut_packets);
+    if (state.error_count == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL (%0d errors)", state.error_count);
+    $finish;
+  endtask
+
+  task automatic fail_run(string reason);
+    state.report_error(reason);
+    state.report_missing(8);
+    for (int p = 0; p < PORTS; p++)
+      if (state.stream[p].size() != 0)
+        $display("ig%0d still holds %0d flits", p, state.stream[p].size());
+    end_run();
+  endtask
+
+  // SCORES
+  function automatic logic [15:0] low_score();
+    if ($urandom_range(15) == 0)
+      return $urandom_range(1) ? 16'h8000 : 16'h0000;
+    return {1'($urandom), 8'($urandom_range(126, 100)), 7'($urandom)};
+  endfunction
+
+  function automatic logic [15:0] high_score();
+    return {1'b0, 8'($urandom_range(130, 127)), 7'($urandom)};
+  endfunction
+
+  function automatic logic [15:0] awkward_score();
+    case ($urandom_range(13))
+      0:       return 16'h0000;
+      1:       return 16'h8000;
+      2:       return 16'h7f80;
+      3:       return 16'hff80;
+      4:       return 16'h7fc0;
+      5:       return 16'hff81;
+      6:       return 16'h3f80;
+      7:       return 16'hbf80;
+      8:       return 16'h3fc0;
+      9:       return 16'h0001;
+      10:      return 16'h8001;
+      11:      return 16'h7f7f;
+      12:      return 16'hff7f;
+      default: return 16'($urandom);
+    endcase
+  endfunction
+
+  // picked[0 .. count-1] become distinct experts from first to first + span - 1
+  function automatic void pick_experts(int count, int first = 0, int span = EXPERTS);
+    for (int i = 0; i < span; i++)
+      picked[i] = first + i;
+    for (int i = 0; i < count; i++) begin
+      int j;
+      int swap;
+      j = i + $urandom_range(span - 1 - i);
+      swap = picked[i];
+      picked[i] = picked[j];
+      picked[j] = swap;
+    end
+  endfunction
+
+  function automatic void fill_low();
+    for (int e = 0; e < EXPERTS; e++)
+      scores[e] = low_score();
+  endfunction
+
+  function automatic logic [15:0] zero_score();
+    case ($urandom_range(9))
+      0, 1, 2, 3: return 16'h0000;
+      4, 5, 6, 7: return 16'h8000;
+      8:          return 16'h8001;
+      default:    return 16'h0001;
+    endcase
+  endfunction
+
+  function automatic logic [15:0] nan_score();
+    case ($urandom_range(63))
+      60:      return 16'hff80;
+      61:      return 16'hff7f;
+      62:      return 16'h8000;
+      63:      return 16'h0000;
+      default: return {1'($urandom), 8'hff, 7'($urandom_range(127, 1))};
+    endcase
+  endfunction
+
+  // The candidate list ends among ties: zeros of both signs, NaNs under the last numbers, or a crowd of
+  // infinities and maximum values.
+  function automatic void fill_awkward();
+    int crowd;
+    int mode;
+    mode = $urandom_range(2);
+    for (int e = 0; e < EXPERTS; e++)
+      case (mode)
+        0:       scores[e] = zero_score();
+        1:       scores[e] = nan_score();
+        default: scores[e] = awkward_score();
+      endcase
+    crowd = $urandom_range(11);
+    pick_experts(crowd);
+    for (int i = 0; i < crowd; i++)
+      scores[picked[i]] = awkward_score();
+  endfunction
+
+  // eight distinct experts above the rest, spread over the block or within one slice
+  function automatic void fill_top8(int slice = -1);
+    fill_low();
+    if (slice < 0)
+      pick_experts(8);
+    else
+      pick_experts(8, 16 * slice, 16);
+    for (int i = 0; i < 8; i++)
+      scores[picked[i]] = high_score();
+  endfunction
+
+  function automatic void put_mixed_token(int flits = TOKEN_FLITS);
+    if ($urandom_range(2) == 0)
+      fill_awkward();
+    else
+      fill_top8();
+    state.put_token(scores, flits);
+  endfunction
+
+  function automatic void put_random_config(int port, int flits = 1);
+    int new_capacity;
+    bit batch_start;
+    case ($urandom_range(7))
+      0:       new_capacity = 0;
+      1:       new_capacity = 1;
+      2:       new_capacity = 2;
+      3:       new_capacity = 3;
+      4:       new_capacity = 6;
+      5:       new_capacity = 4095;
+      default: new_capacity = $urandom_range(4095);
+    endcase
+    batch_start = port == 0 && batch_starts < 3 && $urandom_range(3) == 0;
+    if (batch_start)
+      batch_starts++;
+    state.put_config(port, new_capacity, $urandom_range(8, 1), 1'($urandom), batch_start, flits);
+  endfunction
+
+  // SEQUENCE HELPERS
+  task automatic start_traffic(real limit_ns);
+    state.install_streams();
+    state.install_expectations();
+    time_limit = limit_ns;
+    repeat (20) @(posedge clk_core);
+    #0.301;
+    rst_core_n = 1'b1;
+    rst_egress_n = 1'b1;
+    state.last_activity = $realtime;
+    running = 1'b1;
+  endtask
+
+  task automatic wait_received(int count);
+    while (state.received < count)
+      @(posedge clk_core);
+  endtask
+
+  task automatic drain();
+    while (!state.streams_empty() || state.outstanding_total() != 0)
+      @(posedge clk_core);
+
+    // room for a stray or repeated packet to show
+    repeat (400) @(posedge clk_core);
+    for (int p = 0; p < PORTS; p++)
+      if (state.eg_count[p] != 0)
+        state.report_error($sformatf("eg%0d stopped inside a packet after %0d flits", p, state.eg_count[p]));
+  endtask
+
+  function automatic bit ingress_mid_transfer();
+    for (int p = 0; p < PORTS; p++)
+      if (ig_valid[p] && ig_ready[p] && state.ingress_in_packet[p])
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  function automatic bit egress_mid_transfer();
+    for (int p = 0; p < PORTS; p++)
+      if (eg_valid[p] && eg_ready[p] && state.eg_count[p] != 0)
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  // Drops rst_core_n just after an edge at which some ingress port is inside a packet with valid and ready high
+  // and some egress port is sending, then builds the traffic that follows.
+  task automatic core_reset_mid_traffic(int rounds, int new_k);
+    int tries;
+    tries = 0;
+    do begin
+      @(posedge clk_core);
+      #0.301;
+      tries++;
+    end while (!(ingress_mid_transfer() && egress_mid_transfer()) && tries < 4000);
+    if (tries >= 4000)
+      state.report_error("no cycle with both ports busy to place the core reset");
+    rst_core_n = 1'b0;
+    $display("rst_core_n asserted at %s after %0d packets", state.now_text(), state.received);
+
+    // upstream restarts at round 0 with the reset configuration
+    state.phase_begin();
+    if (new_k != 8)
+      state.put_config(0, 4095, new_k, 1'b0, 1'b0);
+    for (int r = 0; r < rounds; r++)
+      for (int p = 0; p < PORTS; p++)
+        put_mixed_token();
+    state.install_restart();
+
+    // everything in flight is lost once the egress side is in reset
+    @(posedge clk_egress iff egress_closed);
+    state.clear_expectations();
+    state.install_expectations();
+
+    repeat (24) @(posedge clk_core);
+    #0.301;
+    rst_core_n = 1'b1;
+  endtask
+
+  task automatic egress_reset_mid_traffic();
+    int tries;
+    tries = 0;
+    do begin
+      @(posedge clk_egress);
+      #(0.101 + 0.1 * $urandom_range(8));
+      tries++;
+    end while (!egress_mid_transfer() && tries < 4000);
+    if (tries >= 4000)
+      state.report_error("no busy egress cycle to place the egress reset");
+    rst_egress_n = 1'b0;
+    $display("rst_egress_n asserted at %s after %0d packets", state.now_text(), state.received);
+    repeat (24) @(posedge clk_core);
+    #0.301;
+    rst_egress_n = 1'b1;
+  endtask
+
+  // The last flit of a packet is held back with ready low, then taken at a chosen egress edge around the reset:
+  // 0 is the edge before rst_egress_n falls, 1 to 3 the edges that follow, and at 4 the port must already be closed.
+  task automatic egress_reset_at_last(int offset);
+    int port;
+    int packets_before;
+    int tries;
+
+    // a port inside a packet
+    port = -1;
+    tries = 0;
+    while (port < 0 && tries < 4000) begin
+      @(posedge clk_egress);
+      #0.101;
+      tries++;
+      for (int p = 0; p < PORTS; p++)
+        if (port < 0 && state.eg_count[p] != 0 && state.eg_count[p] < 32)
+          port = p;
+    end
+    if (port < 0) begin
+      state.report_error("no egress port inside a packet");
+      return;
+    end
+
+    // hold off the last flit
+    while (state.eg_count[port] != 32) begin
+      @(posedge clk_egress);
+      #0.101;
+    end
+    ready_block[port] = 1'b1;
+    do begin
+      @(posedge clk_egress);
+      #0.101;
+    end while (!eg_valid[port]);
+    if (!eg_last[port])
+      state.report_error($sformatf("eg%0d flit 33 shown without eg_last", port));
+    packets_before = state.eg_packets[port];
+
+    if (offset == 0) begin
+      ready_block[port] = 1'b0;
+      @(posedge clk_egress);
+      #0.101;
+      rst_egress_n = 1'b0;
+    end else begin
+      rst_egress_n = 1'b0;
+      repeat (offset - 1) begin
+        @(posedge clk_egress);
+        #0.101;
+      end
+      ready_block[port] = 1'b0;
+    end
+    repeat (5) @(posedge clk_egress);
+    #0.101;
+
+    // up to the third edge the port is still open, so the packet is complete and must not come again
+    if (offset <= 3 && state.eg_packets[port] != packets_before + 1)
+      state.report_error($sformatf("eg%0d last flit offered at edge %0d of the egress reset was not taken", port, offset));
+    if (offset == 4 && state.eg_packets[port] != packets_before)
+      state.report_error($sformatf("eg%0d took a flit at the fourth edge of the egress reset", port));
+    $display("rst_egress_n asserted with the last flit of eg%0d at edge %0d", port, offset);
+
+    repeat (24) @(posedge clk_core);
+    #0.301;
+    rst_egress_n = 1'b1;
+  endtask
+
+  // TESTS
+  task automatic test_workload();
+    state.phase_begin();
+    for (int r = 0; r < 64; r++)
+      for (int p = 0; p < PORTS; p++) begin
+        fill_top8();
+        state.put_token(scores);
+      end
+    start_traffic(200000.0);
+    drain();
+  endtask
+
+  // One expert, ranked first in every token, fills early. The drop run sees the same packets.
+  task automatic test_capacity(bit drop_policy);
+    int hot;
+    int pool [14];
+
+    state.phase_begin();
+    hot = $urandom_range(EXPERTS - 1);
+    state.put_config(0, 2, 3, drop_policy, 1'b0);
+    for (int r = 0; r < 5; r++)
+      for (int p = 0; p < PORTS; p++) begin
+        fill_low();
+        pick_experts(12);
+        for (int i = 0; i < 12; i++)
+          scores[picked[i]] = high_score();
+        scores[hot] = 16'h4380;  // 256.0, above every other score
+        state.put_token(scores);
+      end
+
+    // a small pool fills up, so walks reach the end of the list and some tokens win nothing
+    pick_experts(14);
+    for (int i = 0; i < 14; i++)
+      pool[i] = picked[i];
+    state.put_config(0, 2, 8, drop_policy, 1'b0);
+    for (int r = 0; r < 4; r++)
+      for (int p = 0; p < PORTS; p++) begin
+        fill_low();
+        for (int i = 0; i < 14; i++)
+          scores[pool[i]] = high_score();
+        state.put_token(scores);
+      end
+
+    if (drop_policy ? (state.short_walks == 0 || state.spare_grants != 0) : (state.spare_grants == 0 || state.empty_tokens == 0))
+      state.report_error("stimulus does not separate the two policies");
+    start_traffic(60000.0);
+    drain();
+  endtask
+
+  task automatic test_config_stream();
+    state.phase_begin();
+    state.put_config(0, 5, 4, 1'b0, 1'b0, 2);
+    for (int r = 0; r < 12; r++) begin
+      if ($urandom_range(9) < 4)
+        repeat ($urandom_range(2, 1))
+          put_random_config(0, $urandom_range(3, 1));
+      for (int p = 0; p < PORTS; p++) begin
+        if (p != 0 && $urandom_range(9) == 0)
+          put_random_config(p, $urandom_range(2, 1));
+        if ($urandom_range(9) == 0)
+          state.put_bubble();
+        else
+          put_mixed_token();
+      end
+    end
+    put_random_config(0);
+    start_traffic(80000.0);
+    drain();
+  endtask
+
+  task automatic test_backpressure();
+    state.ingress_gap_percent = 35;
+    state.eg_ready_percent = 60;
+    state.eg_stall_permille = 4;
+    state.eg_stall_max = 300;
+    state.phase_begin();
+    for (int r = 0; r < 12; r++)
+      for (int p = 0; p < PORTS; p++)
+        put_mixed_token();
+    start_traffic(80000.0);
+    drain();
+  endtask
+
+  task automatic test_core_reset();
+    state.phase_begin();
+    state.put_config(0, 3, 5, 1'b1, 1'b1);
+    for (int r = 0; r < 10; r++)
+      for (int p = 0; p < PORTS; p++)
+        put_mixed_token();
+    start_traffic(80000.0);
+
+    wait_received(20);
+    core_reset_mid_traffic(6, 8);
+    wait_received(state.received + 12);
+    core_reset_mid_traffic(4, 3);
+    drain();
+  endtask
+
+  task automatic test_egress_reset();
+    state.phase_begin();
+    for (int r = 0; r < 16; r++)
+      for (int p = 0; p < PORTS; p++) begin
+        fill_top8();
+        state.put_token(scores);
+      end
+    start_traffic(80000.0);
+    for (int i = 0; i < 3; i++) begin
+      wait_received(150 + 250 * i);
+      egress_reset_mid_traffic();
+    end
+    drain();
+  endtask
+
+  task automatic test_egress_reset_last();
+    state.phase_begin();
+    for (int r = 0; r < 12; r++)
+      for (int p = 0; p < PORTS; p++) begin
+        fill_top8();
+        state.put_token(scores);
+      end
+    start_traffic(80000.0);
+    for (int offset = 0; offset <= 4; offset++) begin
+      wait_received(60 + 120 * offset);
+      egress_reset_at_last(offset);
+    end
+    drain();
+  endtask
+
+  // Every length class, with the extra flits of short packets full of random data
+  task automatic test_malformed();
+    state.ingress_gap_percent = 30;
+    state.eg_ready_percent = 70;
+    state.eg_stall_permille = 3;
+    state.eg_stall_max = 100;
+    state.phase_begin();
+    for (int r = 0; r < 10; r++) begin
+      if ($urandom_range(5) == 0)
+        put_random_config(0, $urandom_range(3, 1));
+      for (int p = 0; p < PORTS; p++) begin
+        if (p != 0 && $urandom_range(19) == 0)
+          put_random_config(p, $urandom_range(3, 1));
+        case ($urandom_range(19))
+          0, 1, 2:  put_mixed_token($urandom_range(16, 1));
+          3, 4:     put_mixed_token(17);
+          5, 6, 7:  put_mixed_token($urandom_range(48, 18));
+          8, 9, 10: put_mixed_token($urandom_range(70, 50));
+          11:       state.put_bubble($urandom_range(3, 1), 1'b0);
+          12:       state.put_bubble($urandom_range(3, 1), 1'b1);
+          default:  put_mixed_token();
+        endcase
+      end
+    end
+    start_traffic(80000.0);
+    drain();
+  endtask
+
+  // Tokens that each win eight experts of one slice, two of them back to back on the same slice first
+  task automatic test_one_slice();
+    int target;
+    state.phase_begin();
+    target = $urandom_range(PORTS - 1);
+    for (int r = 0; r < 3; r++) begin
+      for (int p = 0; p < PORTS; p++) begin
+        if (r == 0 && p >= 2)
+          fill_top8();
+        else
+          fill_top8(r == 2 ? $urandom_range(PORTS - 1) : target);
+        state.put_token(scores);
+      end
+      if (r == 0)
+        target = $urandom_range(PORTS - 1);
+    end
+    start_traffic(60000.0);
+    drain();
+  endtask
+
+  // Batch starts arrive while the egress is held, so tokens of the old batch still wait in staging, and the
+  // fifth start reuses batch number 0 while batch 0 may still be live.
+  task automatic test_batch_mix();
+    state.phase_begin();
+    state.put_config(0, 4095, 2, 1'b0, 1'b0);
+    for (int r = 0; r < 12; r++) begin
+      if (r % 2 == 1)
+        state.put_config(0, 4095, 2, 1'b0, 1'b1);
+      for (int p = 0; p < PORTS; p++)
+        put_mixed_token();
+    end
+    ready_block = '1;
+    start_traffic(80000.0);
+    repeat (1500) @(posedge clk_core);
+    #0.301;
+    ready_block = '0;
+    state.eg_ready_percent = 50;
+    drain();
+  endtask
+
+  // MAIN
+  initial begin
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("period_ns=%f", period_core));
+    void'($urandom(seed));
+    $display("test %s, seed %0d, clk_core period %0.3f ns", test_name, seed, period_core);
+
+    for (int p = 0; p < PORTS; p++) begin
+      state.stream[p].delete();
+      state.restart_pending[p] = 1'b0;
+      state.ingress_in_packet[p] = 1'b0;
+    end
+
+    case (test_name)
+      "workload":          test_workload();
+      "capacity_reroute":  test_capacity(1'b0);
+      "capacity_drop":     test_capacity(1'b1);
+      "config_stream":     test_config_stream();
+      "backpressure":      test_backpressure();
+      "core_reset":        test_core_reset();
+      "egress_reset":      test_egress_reset();
+      "egress_reset_last": test_egress_reset_last();
+      "malformed":         test_malformed();
+      "one_slice":         test_one_slice();
+      "batch_mix":         test_batch_mix();
+      default:             state.report_error($sformatf("unknown test %s", test_name));
+    endcase
+    end_run();
+  end
+
+endmodule
