@@ -67,6 +67,7 @@ module tdr_xsrc #(
   logic [2:0] pick_slot;
   logic [7:0] pick_pending;
   logic       offer_load;
+  logic       keep_offer;          // no other token is ready, so the offered one stays
 
   logic [7:0] ready_q;
 
@@ -81,7 +82,8 @@ module tdr_xsrc #(
   end
 
   assign offer_left = token_pending[8*offer_slot +: 8] & ~grant_mask;
-  assign candidates = grant_valid ? ((ready_q & ~offer_hot) | (offer_hot & {8{|offer_left}})) : ready_q;
+  assign candidates = grant_valid ? (ready_q & ~offer_hot) : ready_q;
+  assign keep_offer = grant_valid & (candidates == 8'd0);
 
   // Round robin from the slot after the one last offered
   assign later = candidates & offer_after;
@@ -97,7 +99,7 @@ module tdr_xsrc #(
         pick_pending = pick_pending | token_pending[8*s +: 8];
       end
     end
-    if (grant_valid && (pick_hot & offer_hot) != 8'd0)
+    if (keep_offer)
       pick_pending = offer_left;
   end
 
