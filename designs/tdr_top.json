@@ -70,7 +70,8 @@
       "+test=egress_reset_last",
       "+test=malformed",
       "+test=one_slice",
-      "+test=batch_mix"
+      "+test=batch_mix",
+      "+test=xbar_replay"
     ]
   },
   "spec": "doc/specification.rst",

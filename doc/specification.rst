@@ -777,9 +777,14 @@ the slices where they stand, through the top. Its runs are selected by
    * - ``batch_mix``
      - a batch start while tokens of the old batch wait in staging, with the
        batch field checked in every descriptor
+   * - ``xbar_replay``
+     - one slice's egress held until its 16 token-store slots fill, tokens
+       split into passes around it, and every slice then taking exactly 16
+       tokens (the crossbar cases of the protocol models)
 
-Twelve runs are allowed, so one is spare. Together they must run in under
-20 s in Verilator.
+Together the twelve runs must take under 20 s in Verilator. The egress restart
+cases of the protocol models run inside ``egress_reset`` and
+``egress_reset_last``.
 
 Project scripts cover what sign-off does not measure: scan shift through every
 chain, a four-state Icarus run in which no control output is unknown after

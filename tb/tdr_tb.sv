@@ -404,6 +404,11 @@ module tdr_tb;
     state.clear_expectations();
     state.install_expectations();
 
+    // the packet cut by a core reset is lost, not resent
+    #0.101;
+    for (int p = 0; p < PORTS; p++)
+      state.eg_resend_due[p] = 1'b0;
+
     repeat (24) @(posedge clk_core);
     #0.301;
     rst_core_n = 1'b1;
@@ -411,6 +416,7 @@ module tdr_tb;
 
   task automatic egress_reset_mid_traffic();
     int tries;
+    int cut_before;
     tries = 0;
     do begin
       @(posedge clk_egress);
@@ -420,9 +426,12 @@ module tdr_tb;
     if (tries >= 4000)
       state.report_error("no busy egress cycle to place the egress reset");
     rst_egress_n = 1'b0;
+    cut_before = state.eg_cut_packets;
     $display("rst_egress_n asserted at %s after %0d packets", state.now_text(), state.received);
     repeat (24) @(posedge clk_core);
     #0.301;
+    if (state.eg_cut_packets == cut_before)
+      state.report_error("the egress reset cut no packet");
     rst_egress_n = 1'b1;
   endtask
 
@@ -489,6 +498,188 @@ module tdr_tb;
     repeat (24) @(posedge clk_core);
     #0.301;
     rst_egress_n = 1'b1;
+  endtask
+
+  // Packets stream back to back with eg_ready high, and rst_egress_n falls so that eg_last completes at the edge
+  // where the local reset register asserts (lag 0) or one or two edges before it. A packet flow with a gap in it
+  // misses the alignment, so the task tries again on a later packet.
+  task automatic egress_reset_after_last(int lag);
+    int port;
+    int done_edge;
+    int next_flits;
+    bit placed;
+
+    placed = 1'b0;
+    for (int attempt = 0; attempt < 8 && !placed; attempt++) begin
+      port = -1;
+      for (int tries = 0; tries < 4000 && port < 0; tries++) begin
+        @(posedge clk_egress);
+        #0.101;
+        for (int p = 0; p < PORTS; p++)
+          if (port < 0 && state.eg_count[p] == 30 + lag && eg_valid[p] && eg_ready[p])
+            port = p;
+      end
+      if (port < 0) begin
+        state.report_error("no egress port streaming to place the egress reset");
+        return;
+      end
+
+      rst_egress_n = 1'b0;
+      done_edge = 0;
+      for (int edge_index = 1; edge_index <= 3; edge_index++) begin
+        @(posedge clk_egress);
+        #0.101;
+        if (done_edge == 0 && state.eg_count[port] < 30)
+          done_edge = edge_index;
+      end
+      next_flits = state.eg_count[port];
+      placed = done_edge == 3 - lag && next_flits == lag;
+      $display("rst_egress_n with eg%0d: eg_last at edge %0d of 3, %0d flits of the next packet taken",
+               port, done_edge, next_flits);
+
+      repeat (24) @(posedge clk_core);
+      #0.301;
+      rst_egress_n = 1'b1;
+      if (!placed)
+        repeat (200) @(posedge clk_core);
+    end
+    if (!placed)
+      state.report_error($sformatf("could not place the egress reset %0d edges after an eg_last", lag));
+  endtask
+
+  // One port is held with eg_ready low until the egress FIFO behind it is full, and rst_egress_n cuts its packet.
+  // eg_ready is high again before the restart, so the first flit shown is taken at once.
+  task automatic egress_reset_full_fifo();
+    int port;
+    int cut_before;
+
+    port = -1;
+    for (int tries = 0; tries < 4000 && port < 0; tries++) begin
+      @(posedge clk_egress);
+      #0.101;
+      for (int p = 0; p < PORTS; p++)
+        if (port < 0 && state.eg_count[p] >= 2 && state.eg_count[p] <= 28)
+          port = p;
+    end
+    if (port < 0) begin
+      state.report_error("no egress port inside a packet");
+      return;
+    end
+
+    ready_block[port] = 1'b1;
+    repeat (100) @(posedge clk_egress);
+    #0.101;
+    if (!eg_valid[port])
+      state.report_error($sformatf("eg%0d shows no flit after 100 cycles held", port));
+    cut_before = state.eg_cut_packets;
+    rst_egress_n = 1'b0;
+    $display("rst_egress_n asserted with eg%0d held after %0d flits", port, state.eg_count[port]);
+
+    repeat (24) @(posedge clk_core);
+    #0.301;
+    if (state.eg_cut_packets == cut_before)
+      state.report_error($sformatf("eg%0d packet was not cut by the egress reset", port));
+    ready_block[port] = 1'b0;
+    rst_egress_n = 1'b1;
+
+    // first access
+    do begin
+      @(posedge clk_egress);
+      #0.101;
+    end while (!eg_valid[port]);
+    if (!eg_ready[port])
+      state.report_error($sformatf("eg%0d first flit after the restart met eg_ready low", port));
+  endtask
+
+  // Two pulses of the minimum length, the second falling a few egress cycles after the first is released
+  task automatic egress_reset_pair(int gap);
+    int tries;
+    real released;
+    tries = 0;
+    do begin
+      @(posedge clk_egress);
+      #0.101;
+      tries++;
+    end while (!egress_mid_transfer() && tries < 4000);
+
+    for (int pulse = 0; pulse < 2; pulse++) begin
+      @(posedge clk_core);
+      #0.301;
+      rst_egress_n = 1'b0;
+      repeat (16) @(posedge clk_core);
+      #0.301;
+      rst_egress_n = 1'b1;
+      if (pulse == 0) begin
+        released = $realtime;
+        repeat (gap) @(posedge clk_egress);
+        #0.101;
+      end else
+        $display("rst_egress_n pulsed twice, high for %0.3f ns in between, at %s",
+                 $realtime - released - 16.0 * period_core, state.now_text());
+    end
+  endtask
+
+  // XBAR REPLAY HELPERS
+  // a high score on one expert of each given slice, two experts when both are the same slice
+  function automatic void fill_slices(int first, int second);
+    fill_low();
+    if (first == second) begin
+      pick_experts(2, 16 * first, 16);
+      scores[picked[0]] = high_score();
+      scores[picked[1]] = high_score();
+    end else begin
+      scores[16 * first + $urandom_range(15)] = high_score();
+      scores[16 * second + $urandom_range(15)] = high_score();
+    end
+  endfunction
+
+  function automatic int slice_outside(logic [PORTS-1:0] mask);
+    int slice;
+    do
+      slice = $urandom_range(PORTS - 1);
+    while (mask[slice]);
+    return slice;
+  endfunction
+
+  function automatic int built_outside(logic [PORTS-1:0] mask);
+    int total;
+    total = 0;
+    foreach (state.build_expect[i])
+      if (!mask[int'(state.build_expect[i].head[6:0]) / 16])
+        total++;
+    return total;
+  endfunction
+
+  function automatic void install_built();
+    state.install_streams();
+    state.install_expectations();
+  endfunction
+
+  task automatic wait_delivered();
+    while (!state.streams_empty() || state.outstanding_total() != 0)
+      @(posedge clk_core);
+
+    // room for the last credits to return
+    repeat (100) @(posedge clk_core);
+    #0.301;
+  endtask
+
+  // With the masked egress ports held, exactly 16 tokens for each of them are followed by tokens for the other
+  // slices. Those can only arrive if every held slice took all 16 tokens into its token store, because a source
+  // keeps offering a token that waits for a credit.
+  task automatic check_token_store(logic [PORTS-1:0] mask, int outside, int start);
+    int waited;
+    waited = 0;
+    while (state.received - start < outside && waited < 4000) begin
+      @(posedge clk_core);
+      waited++;
+    end
+    if (state.received - start < outside)
+      state.report_error($sformatf("with eg ports %08b held, %0d of %0d packets for the other slices arrived",
+                                   mask, state.received - start, outside));
+    for (int p = 0; p < PORTS; p++)
+      if (mask[p] && state.eg_count[p] != 0)
+        state.report_error($sformatf("eg%0d took a flit while held", p));
   endtask
 
   // TESTS
@@ -591,7 +782,7 @@ module tdr_tb;
 
   task automatic test_egress_reset();
     state.phase_begin();
-    for (int r = 0; r < 16; r++)
+    for (int r = 0; r < 20; r++)
       for (int p = 0; p < PORTS; p++) begin
         fill_top8();
         state.put_token(scores);
@@ -601,12 +792,21 @@ module tdr_tb;
       wait_received(150 + 250 * i);
       egress_reset_mid_traffic();
     end
+
+    wait_received(800);
+    egress_reset_full_fifo();
+
+    // second pulse at several points of the first restart
+    for (int i = 0; i < 4; i++) begin
+      wait_received(880 + 80 * i);
+      egress_reset_pair(1 << i);
+    end
     drain();
   endtask
 
   task automatic test_egress_reset_last();
     state.phase_begin();
-    for (int r = 0; r < 12; r++)
+    for (int r = 0; r < 16; r++)
       for (int p = 0; p < PORTS; p++) begin
         fill_top8();
         state.put_token(scores);
@@ -615,6 +815,12 @@ module tdr_tb;
     for (int offset = 0; offset <= 4; offset++) begin
       wait_received(60 + 120 * offset);
       egress_reset_at_last(offset);
+    end
+
+    // the same with packets flowing back to back
+    for (int lag = 0; lag <= 2; lag++) begin
+      wait_received(640 + 100 * lag);
+      egress_reset_after_last(lag);
     end
     drain();
   endtask
@@ -687,6 +893,136 @@ module tdr_tb;
     drain();
   endtask
 
+  // Crossbar replay. The held slice has its egress port held off, and the source slice sends the tokens that go
+  // out in two passes. k is 2, so a token names at most two slices.
+  task automatic test_xbar_replay();
+    int held;
+    int source;
+    int placed;
+    int outside;
+    int start;
+    int taken_before;
+    int split;
+    bit [24:0] first_pass [$];
+    logic [PORTS-1:0] mask;
+
+    held = $urandom_range(PORTS - 1);
+    mask = '0;
+    mask[held] = 1'b1;
+    source = slice_outside(mask);
+    $display("held slice %0d, replay source %0d", held, source);
+
+    // FILL THE HELD TOKEN STORE
+    state.phase_begin();
+    state.put_config(0, 4095, 2, 1'b0, 1'b0);
+    placed = 0;
+    for (int r = 0; r < 4; r++)
+      for (int p = 0; p < PORTS; p++) begin
+        if (p != source && placed < 16) begin
+          fill_slices(held, held);
+          placed++;
+        end else
+          fill_slices(slice_outside(mask), slice_outside(mask));
+        state.put_token(scores);
+      end
+    outside = built_outside(mask);
+    ready_block = mask;
+    start_traffic(60000.0);
+    check_token_store(mask, outside, 0);
+
+    // SPLIT PASSES WITH NO CREDIT
+    // The source gets tokens that name the held slice and one other, with tokens for other slices right behind,
+    // so a staging slot freed after the first pass would be written before the second pass reads it.
+    for (int r = 0; r < 10; r++)
+      for (int p = 0; p < PORTS; p++) begin
+        if (p == source && r % 2 == 0) begin
+          fill_slices(slice_outside(mask), held);
+          state.put_token(scores);
+          foreach (state.build_expect[i])
+            if (i >= state.build_expect.size() - 2 && !mask[int'(state.build_expect[i].head[6:0]) / 16])
+              first_pass.push_back(state.key_of(state.build_expect[i].head));
+        end else begin
+          fill_slices(slice_outside(mask), slice_outside(mask));
+          state.put_token(scores);
+        end
+      end
+    install_built();
+    repeat (1500) @(posedge clk_core);
+    #0.301;
+
+    // A first pass that arrived while the held slice had no credit proves the split, and two of them prove that
+    // the source switched tokens in between.
+    split = 0;
+    foreach (first_pass[i])
+      if (!state.key_map.exists(first_pass[i]))
+        split++;
+    $display("%0d of %0d split tokens had their first pass before eg%0d was released", split, first_pass.size(), held);
+    if (split == 0)
+      state.report_error("no token went out in two passes");
+    ready_block = '0;
+
+    // SPLIT PASSES BEHIND A BUSY DESTINATION
+    // Every other source sends to the held slice as well, one descriptor a token so that its egress keeps up and
+    // the slice is mostly busy receiving rather than out of credit.
+    for (int r = 0; r < 6; r++)
+      for (int p = 0; p < PORTS; p++) begin
+        fill_slices(slice_outside(mask), held);
+        state.put_token(scores);
+      end
+    install_built();
+    wait_delivered();
+
+    // TOKEN STORE FULL, INGRESS STALLED
+    state.put_config(0, 4095, 1, 1'b0, 1'b0);
+    for (int r = 0; r < 12; r++)
+      for (int p = 0; p < PORTS; p++) begin
+        fill_slices(held, held);
+        state.put_token(scores);
+      end
+    ready_block = mask;
+    start = state.received;
+    taken_before = state.ingress_packets;
+    install_built();
+    repeat (200) @(posedge clk_core);
+    while ($realtime - state.last_ingress_time < 600.0 * period_core)
+      @(posedge clk_core);
+    $display("ingress idle after %0d packets with eg%0d held", state.ingress_packets - taken_before, held);
+    if (state.streams_empty())
+      state.report_error($sformatf("the ingress took every token for slice %0d while eg%0d was held", held, held));
+    if (state.ingress_packets - taken_before < 16 + 1 + PORTS)
+      state.report_error($sformatf("the ingress stalled after %0d packets", state.ingress_packets - taken_before));
+    if (state.received != start)
+      state.report_error($sformatf("eg%0d delivered while held", held));
+    #0.301;
+    ready_block = '0;
+    wait_delivered();
+
+    // EVERY TOKEN STORE AFTER THE REPLAYS
+    for (int half = 0; half < 2; half++) begin
+      mask = half == 0 ? 8'h0f : 8'hf0;
+      for (int i = 0; i < 64; i++) begin
+        int slice;
+        slice = 4 * half + i % 4;
+        fill_slices(slice, slice);
+        state.put_token(scores);
+      end
+      for (int p = 0; p < PORTS; p++) begin
+        int slice;
+        slice = slice_outside(mask);
+        fill_slices(slice, slice);
+        state.put_token(scores);
+      end
+      outside = built_outside(mask);
+      ready_block = mask;
+      start = state.received;
+      install_built();
+      check_token_store(mask, outside, start);
+      ready_block = '0;
+      wait_delivered();
+    end
+    drain();
+  endtask
+
   // MAIN
   initial begin
     void'($value$plusargs("test=%s", test_name));
@@ -713,6 +1049,7 @@ module tdr_tb;
       "malformed":         test_malformed();
       "one_slice":         test_one_slice();
       "batch_mix":         test_batch_mix();
+      "xbar_replay":       test_xbar_replay();
       default:             state.report_error($sformatf("unknown test %s", test_name));
     endcase
     end_run();

@@ -24,6 +24,8 @@ module tdr_tb_egress #(
     ready_wish = 1'b0;
     state.eg_count[PORT] = 0;
     state.eg_packets[PORT] = 0;
+    state.eg_resuming[PORT] = 1'b0;
+    state.eg_resend_due[PORT] = 1'b0;
   end
 
   always @(posedge clk) begin
@@ -32,9 +34,13 @@ module tdr_tb_egress #(
         state.report_error($sformatf("eg%0d_valid high while the egress is in reset", PORT));
       armed = 1'b1;
 
-      // the engine drops a packet that a reset cut
-      if (state.eg_count[PORT] != 0)
+      // the engine drops a packet that a reset cut, and expects it again from its descriptor flit
+      if (state.eg_count[PORT] != 0) begin
         state.eg_cut_packets++;
+        state.eg_resend_due[PORT] = 1'b1;
+        state.eg_resend_head[PORT] = flits[0];
+      end
+      state.eg_resuming[PORT] = 1'b1;
       state.eg_count[PORT] = 0;
       offered = 1'b0;
     end else if (armed) begin
@@ -42,6 +48,8 @@ module tdr_tb_egress #(
         state.report_error($sformatf("eg%0d changed or withdrew a flit before it was taken", PORT));
 
       if (valid && ready) begin
+        if (state.eg_resuming[PORT])
+          state.check_resume(PORT, data);
         flits[state.eg_count[PORT]] = data;
         state.last_activity = $realtime;
         state.last_egress_time = $realtime;

@@ -36,7 +36,10 @@ module tdr_tb_ingress #(
       flit_t flit;
       flit = state.stream[PORT].pop_front();
       state.ingress_in_packet[PORT] = !flit[128];
+      if (flit[128])
+        state.ingress_packets++;
       state.last_activity = $realtime;
+      state.last_ingress_time = $realtime;
       if (state.first_ingress_time < 0.0)
         state.first_ingress_time = $realtime;
     end

@@ -38,6 +38,8 @@ package tdr_tb_pkg;
     bit    restart_pending [PORTS];
     bit    ingress_in_packet [PORTS];  // presented flit is not the first of its packet
     int    ingress_gap_percent = 0;
+    int    ingress_packets = 0;
+    real   last_ingress_time = 0.0;
 
     // EGRESS CONTROLS AND STATUS
     int eg_ready_percent = 100;
@@ -46,6 +48,9 @@ package tdr_tb_pkg;
     int eg_count [PORTS];              // flits taken of the packet in progress
     int eg_packets [PORTS];            // complete packets seen
     int eg_cut_packets = 0;
+    bit eg_resuming [PORTS];           // the next flit taken must start a packet
+    bit eg_resend_due [PORTS];         // and it must be the descriptor flit below
+    logic [127:0] eg_resend_head [PORTS];
 
     // REFERENCE STATE
     flit_t   build_stream [PORTS][$];
@@ -340,6 +345,17 @@ package tdr_tb_pkg;
       end
       if (shown > limit)
         $display("missing: %0d more", shown - limit);
+    endfunction
+
+    // FIRST FLIT AFTER A RESET
+    function void check_resume(int port, logic [127:0] data);
+      if (data[127:54] != '0 || !key_map.exists(key_of(data[53:0])))
+        report_error($sformatf("eg%0d first flit after a reset is not an expected descriptor flit: %032h", port, data));
+      else if (eg_resend_due[port] && data != eg_resend_head[port])
+        report_error($sformatf("eg%0d resumed with %s instead of the cut packet %s",
+                               port, head_text(data[53:0]), head_text(eg_resend_head[port][53:0])));
+      eg_resuming[port] = 1'b0;
+      eg_resend_due[port] = 1'b0;
     endfunction
 
     // EGRESS PACKET CHECK

@@ -1,0 +1,67 @@
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -ec
+.DEFAULT_GOAL := check
+
+SLICE := $(MAKE) --no-print-directory -f flow/tdr_slice/Makefile
+TOP := $(MAKE) --no-print-directory -f flow/tdr_top/Makefile
+SLICE_OUT := build/flow/tdr_slice
+TOP_OUT := build/flow/tdr_top
+OPENROAD := openroad -exit -no_init -threads 4
+
+.PHONY: check model-tests designs bench mutants coverage place-slice place-top early \
+        floorplan-check floorplan-check-fault model clean
+
+# CI
+check: model-tests designs bench mutants place-slice early floorplan-check floorplan-check-fault
+
+model-tests:
+	python3 -m pytest -q tests/model
+
+# The design files follow the RTL and bench lists, so CI fails when they drift.
+designs:
+	python3 scripts/design_json.py
+	git diff --exit-code designs
+
+# FUNCTION
+bench:
+	signoff run signoff/tdr_slice.toml --only lock,design,bench
+	signoff run signoff/tdr_top.toml --only lock,design,bench
+
+mutants:
+	signoff run signoff/tdr_top.toml --only mutants
+
+coverage:
+	signoff run signoff/tdr_top.toml --only coverage
+
+# Protocol models run outside CI (rumur)
+model:
+	$(MAKE) -C model/murphi model
+
+# FLOW
+place-slice:
+	$(SLICE) place
+
+place-top: place-slice
+	$(TOP) place
+
+early: place-slice
+	signoff run signoff/tdr_slice.toml --early $(SLICE_OUT)/5_place.odb
+	$(TOP) synth
+	signoff run signoff/tdr_top.toml --early $(TOP_OUT)/1_synth.v
+
+# FLOORPLAN RULES
+floorplan-check: place-slice
+	FLOORPLAN_START=$(SLICE_OUT)/3_floorplan.odb FLOORPLAN_ODB=$(SLICE_OUT)/5_place.odb \
+	  $(OPENROAD) scripts/check_floorplan.tcl
+
+# The check must refuse a slice whose staging SRAM is turned.
+floorplan-check-fault: place-slice
+	FLOORPLAN_ODB=$(SLICE_OUT)/5_place.odb FAULT_ODB=$(SLICE_OUT)/fault.odb \
+	  $(OPENROAD) tests/floorplan_fault.tcl
+	if FLOORPLAN_START=$(SLICE_OUT)/3_floorplan.odb FLOORPLAN_ODB=$(SLICE_OUT)/fault.odb \
+	  $(OPENROAD) scripts/check_floorplan.tcl; then \
+	  echo "floorplan check passed a turned staging SRAM"; exit 1; \
+	fi
+
+clean:
+	rm -rf build/flow build/signoff
