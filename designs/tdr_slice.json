@@ -85,8 +85,7 @@
   "flow": {
     "config": "flow/tdr_slice/config.mk",
     "sdc": [
-      "constraints/tdr_slice.func.sdc",
-      "constraints/tdr_slice.shift.sdc"
+      "constraints/tdr_slice.func.sdc"
     ]
   },
   "goal": {

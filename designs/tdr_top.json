@@ -85,8 +85,7 @@
   "flow": {
     "config": "flow/tdr_top/config.mk",
     "sdc": [
-      "constraints/tdr_top.func.sdc",
-      "constraints/tdr_top.shift.sdc"
+      "constraints/tdr_top.func.sdc"
     ]
   },
   "goal": {

@@ -49,7 +49,7 @@ def design(top, files, bench_entry, flow_dir, macros):
         "model": "model/tdr_model.py",
         "macros": macros,
         "platform": "asap7",
-        "flow": {"config": f"{flow_dir}/config.mk", "sdc": [f"constraints/{top}.func.sdc", f"constraints/{top}.shift.sdc"]},
+        "flow": {"config": f"{flow_dir}/config.mk", "sdc": [f"constraints/{top}.func.sdc"]},
         "goal": {"figure": "bench_cycles_per_token", "claimed": None},
         "lineage": {"kind": "own", "documents": []},
     }

@@ -1,0 +1,75 @@
+FLOW_DIR := $(patsubst %/,%,$(dir $(lastword $(MAKEFILE_LIST))))
+ROOT := $(abspath $(FLOW_DIR)/../..)
+include $(FLOW_DIR)/config.mk
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -ec
+.DEFAULT_GOAL := place
+
+OUT := $(ROOT)/build/flow/tdr_slice
+LOGS := $(OUT)/logs
+THREADS := 4
+OPENROAD := cd $(ROOT) && QT_QPA_PLATFORM=offscreen openroad -no_init -exit -threads $(THREADS)
+
+# ORFS SYNTHESIS
+ORFS_WORK := $(OUT)/orfs
+ORFS_RESULTS := $(ORFS_WORK)/results/asap7/tdr_slice/base
+ORFS := $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(abspath $(FLOW_DIR)/config.mk) \
+          WORK_HOME=$(ORFS_WORK) NUM_CORES=$(THREADS) DONT_USE_CELLS="$(SYNTH_DONT_USE)"
+
+# CONTENT STAMPS
+# A stage reruns only when the hash of its inputs changes. The stamp file is rewritten only
+# then, so its time stamp follows the content and not the last edit.
+define stamp
+	@mkdir -p $(OUT)
+	@sha256sum $(1) | sed 's|$(ROOT)/||' | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+LIBERTY := $(FLOW_DIR)/liberty.tcl
+
+.PHONY: synth scan floorplan pdn place clean FORCE
+
+synth: $(OUT)/1_synth.v
+scan: $(OUT)/2_scan.odb
+floorplan: $(OUT)/3_floorplan.odb
+pdn: $(OUT)/4_pdn.odb
+place: $(OUT)/5_place.odb
+
+$(OUT)/synth.sum: FORCE
+	$(call stamp,$(VERILOG_FILES) $(FLOW_DIR)/config.mk)
+
+$(OUT)/1_synth.v: $(OUT)/synth.sum
+	@mkdir -p $(LOGS)
+	$(ORFS) clean_synth
+	$(ORFS) $(ORFS_RESULTS)/1_2_yosys.v
+	cp $(ORFS_RESULTS)/1_2_yosys.v $@
+	cp $(ORFS_WORK)/reports/asap7/tdr_slice/base/synth_stat.txt $(OUT)/1_synth_stat.txt
+
+$(OUT)/scan.sum: $(OUT)/1_synth.v FORCE
+	$(call stamp,$(OUT)/1_synth.v $(FLOW_DIR)/scan.tcl $(LIBERTY))
+
+$(OUT)/2_scan.odb: $(OUT)/scan.sum
+	@mkdir -p $(LOGS)
+	$(OPENROAD) $(FLOW_DIR)/scan.tcl 2>&1 | tee $(LOGS)/2_scan.log
+
+$(OUT)/floorplan.sum: $(OUT)/2_scan.odb FORCE
+	$(call stamp,$(OUT)/2_scan.odb $(FLOW_DIR)/floorplan.tcl $(LIBERTY))
+
+$(OUT)/3_floorplan.odb: $(OUT)/floorplan.sum
+	$(OPENROAD) $(FLOW_DIR)/floorplan.tcl 2>&1 | tee $(LOGS)/3_floorplan.log
+
+$(OUT)/pdn.sum: $(OUT)/3_floorplan.odb FORCE
+	$(call stamp,$(OUT)/3_floorplan.odb $(FLOW_DIR)/pdn.tcl $(LIBERTY))
+
+$(OUT)/4_pdn.odb: $(OUT)/pdn.sum
+	$(OPENROAD) $(FLOW_DIR)/pdn.tcl 2>&1 | tee $(LOGS)/4_pdn.log
+
+$(OUT)/place.sum: $(OUT)/4_pdn.odb FORCE
+	$(call stamp,$(OUT)/4_pdn.odb $(FLOW_DIR)/place.tcl $(LIBERTY) $(SDC_FILE))
+
+$(OUT)/5_place.odb: $(OUT)/place.sum
+	$(OPENROAD) $(FLOW_DIR)/place.tcl 2>&1 | tee $(LOGS)/5_place.log
+
+clean:
+	rm -rf $(OUT)
