@@ -268,7 +268,16 @@ module tdr_alloc (
   end
 
   // EXPERT COUNTS
-  assign count_clear = rst | batch_apply;
+  // A batch start clears the counts one cycle after it is taken, which keeps the
+  // queue head decode off the 1,536 count registers. No step reads a count in that
+  // cycle, because a configuration entry never loads the decode register.
+  logic batch_clear;
+
+  always_ff @(posedge clk) begin
+    batch_clear <= ~rst & batch_apply;
+  end
+
+  assign count_clear = rst | batch_clear;
 
   for (genvar e = 0; e < 128; e++) begin : gen_count
     logic        count_clk;
@@ -450,6 +459,7 @@ module tdr_alloc (
   always_ff @(posedge clk) begin
     if (checks_armed && !rst) begin
       one_slice_per_step: assert (walk_hot != 8'd0 && (walk_hot & (walk_hot - 8'd1)) == 8'd0);
+      no_step_while_clearing: assert (!(batch_clear && decode_valid));
     end
   end
 
