@@ -2,7 +2,7 @@ Katydid-TDR integration notes
 =============================
 
 The chip places four Katydid-TDR routers, one per quadrant of matrix engines.
-Each is a hard block, ``tdr_top``, of about 540 x 320 um in ASAP7, closed at
+Each is a hard block, ``tdr_top``, of about 771 x 324 um in ASAP7, closed at
 850 MHz at SS. Inside it the slice ``tdr_slice`` is placed eight times in two
 rows on either side of a horizontal spine. The block is handed over as GDS,
 LEF, Liberty, netlist, SPEF and SDC, all built by ``make``, together with the
@@ -19,11 +19,12 @@ over the whole die. No layer is left free over the block for chip-level
 routing. The outline joins the limits at RTL freeze and will not move after
 that, including in the ECO for the late kit update.
 
-Taking the origin at the southwest corner, slice columns start at x = 10, 145,
-280 and 415 um. Slices 0 to 3 form the upper row and 4 to 7 the lower row, both
-numbered west to east. The lower row spans y = 5 to 125 um, the spine y = 125
-to 195 um and the upper row y = 195 to 315 um. These coordinates follow from
-the estimated slice size and may move with it until RTL freeze.
+Taking the origin at the southwest corner, slice columns start at about
+x = 10, 203, 397 and 590 um. Slices 0 to 3 form the upper row and 4 to 7 the
+lower row, both numbered west to east. The lower row spans y = 5 to 127 um, the
+spine y = 127 to 197 um and the upper row y = 197 to 319 um. These coordinates
+follow from the trial placement (see the run records) and may move until RTL
+freeze.
 
 Top ports
 ---------
@@ -47,10 +48,12 @@ Top ports
    * - ``clk_egress``, ``rst_core_n``, ``rst_egress_n``, ``scan_en``,
        ``test_mode``, ``scan_in[3:0]``, ``scan_out[3:0]``
      - west
-     - west end of the spine, y = 125 to 195 um
+     - west end of the spine, y = 127 to 197 um
 
-Within a slice column starting at x0, the ``ig`` group lies over
-x0 + 16.7 to x0 + 53.1 um and the ``eg`` group over x0 + 69.8 to x0 + 106.3 um.
+Within a slice column, the ``ig`` group lies over the ingress logic column
+(between the staging SRAM and token-store bank 0) and the ``eg`` group over the
+egress logic column (between the two banks). The slice LEF gives the exact
+pin positions.
 
 The ``ig`` ports are constrained with 470 ps input and output delay against
 ``clk_core``, because the gating cluster that drives them is adjacent. The
@@ -60,7 +63,7 @@ The ``ig`` ports are constrained with 470 ps input and output delay against
 Slice abstract and pin order
 ----------------------------
 
-The slice is about 123 x 120 um and routes on M1 to M6, with power pins on M6.
+The slice is about 181 x 122 um and routes on M1 to M6, with power pins on M6.
 Its outer edge is south in its own coordinates. The lower row is placed R0 and
 the upper row MX, so the outer edge of the upper row faces the die's north
 side. The west to east order of pins is the same in both rows.
@@ -152,14 +155,14 @@ estimates:
      - estimate
      - fixed or measured
    * - die
-     - about 540 x 320 um
+     - about 771 x 324 um (trial placement)
      - at RTL freeze
    * - slice
-     - about 123 x 120 um
+     - about 181 x 122 um (trial placement)
      - at RTL freeze
    * - cells
-     - about 194,000
-     - at first synthesis
+     - about 298,000 (first synthesis; the requirement expects 194,000)
+     - measured at first synthesis
    * - ``clk_core`` insertion delay
      - 560 ps (330 ps top, 230 ps slice)
      - after clock tree synthesis

@@ -457,24 +457,25 @@ Slice
 ~~~~~
 
 The slice is drawn in its own coordinates with its outer edge to the south. Its
-size is set at RTL freeze for 53% utilization, counted as standard cells plus
-macros over the core area. Until then we use the estimate below.
+size follows from 53% utilization, counted as standard cells plus macros over
+the core area. The plan estimated 23,000 cells at 0.14 um² each, which gave a
+core of 123 x 120 um. The first synthesis (see the run records) gave 34,475
+cells at ``CAND_DEPTH`` 10, of which 10,465 are flops, so we size the core from
+the synthesized netlist instead:
 
 * Macro area is 4,574.6 um² (see Memories).
-* Cell area is 23,000 cells at 0.14 um² each, 3,234 um². The average assumes
-  about one cell in four is a scan flop (``SDFHx1``, 0.365 um²) and the rest
-  average 0.066 um², between ``NAND2xp5`` (0.058 um²) and ``AOI22xp5``
-  (0.087 um²).
-* The core area is (4,574.6 + 3,234) / 0.53 = 14,734 um².
-* The height is the 84.0 um macro plus two 18 um strips, 120 um. The width is
-  14,734 / 120 = 123 um.
+* Cell area after the scan swap is 6,228.5 um².
+* The height is the 84.0 um macro plus two 18 um strips, rounded to a pair of
+  rows, 119.88 um.
+* The width is (6,228.5 + 4,574.6) / 0.53 / 119.88 = 170.05 um.
 
-Every 0.01 um² of average cell area moves the core by 434 um², or 3.6 um of
-width. The flop-heavy units (the candidate store, the egress FIFO and the list
-pointers) are the main risk to the estimate.
+With a 1.08 um margin on every side the slice is 172.2 x 122.0 um. The flops
+set the size: 4,096 of them are the egress FIFO of 16 two-flit entries, whose
+depth the throughput requirement sets, and 3,314 hold the candidate lists.
 
-The core, about 123 x 120 um, holds three macro columns of 16.72 um and two
-logic columns of (123 - 3 x 16.72) / 2 = 36.4 um:
+The core holds three macro columns of 16.72 um and two logic columns. Bank 0
+is placed so that each logic column gets a share of the free width in
+proportion to its flops (4,313 west, 6,139 east), 0.41 to the west:
 
 .. list-table::
    :header-rows: 1
@@ -504,8 +505,8 @@ logic columns. The east stack is 84.0 + 21.6 = 105.6 um tall and leaves
 14.4 um, which is enough because nothing lies east of it. Every macro's pins
 face the logic column that uses them.
 
-At 53% the logic columns and strips hold 3,234 um² of cells in about
-10,200 um², roughly 32% density. The first closure keeps every logic column
+At 53% the logic columns and strips hold 6,228.5 um² of cells in about
+15,800 um², roughly 39% density. The first closure keeps every logic column
 below 70% so that the ECO can upsize cells in place.
 
 Signals route on M1 to M6. Power uses M1 and M2 rails with M5 and M6 straps,
@@ -565,11 +566,12 @@ the same pin order to the crossbar. Slice columns are 0 to 3 west to east in
 the upper row and 4 to 7 in the lower row, and ``slice_id`` is tied to match.
 
 The die width is the clock strip, four slices and three channels:
-10 + 4 x 123 + 3 x 12 = 538 um, about 540 um. The die height is two slice rows,
+9.98 + 4 x 181.33 + 3 x 11.96 = 771.2 um. The die height is two slice rows,
 the spine and a 5 um margin at the north and south edges for the data ports:
-2 x 120 + 70 + 2 x 5 = 320 um. The channels are 12 um, the most the
-requirement allows, and hold no logic. The die of about 540 x 320 um is the
-plan's estimate and joins the limits at RTL freeze.
+2 x 122.04 + 70 + 2 x 5 = 324.1 um. The channels are 11.96 um, on the M5 pitch
+and within the 12 um that the requirement allows, and hold no logic. The plan
+estimated 538 x 320 um from a slice of 123 um. The die joins the limits at RTL
+freeze.
 
 The spine holds the allocator and crossbar at its center. Its height is set by
 the horizontal tracks on M4 and M6 at the face of the center block, where the
@@ -607,11 +609,13 @@ cells. At 0.14 um² per cell the top's 18,000 cells take about 2,500 um², which
 fits in about 60 um of spine length at 60% density.
 
 Taking the die origin at the southwest corner, the lower row spans y = 5 to
-125 um, the spine y = 125 to 195 um and the upper row y = 195 to 315 um. The
-spine center is at (274, 160) um, the middle of the slice array. The far ports
-lie in slices 0, 3, 4 and 7. From the ``xs`` pins of slice 0, over its ingress
-column at x = 45 um, to the spine center is 229 um east and 35 um south, about
-265 um.
+127 um, the spine y = 127 to 197 um and the upper row y = 197 to 319 um. The
+spine center is at about (390, 162) um, the middle of the slice array. The far
+ports lie in slices 0, 3, 4 and 7. From the ``xs`` pins of slice 0, over its
+ingress column at about x = 55 um, to the spine center is about 335 um east and
+35 um south, about 370 um. The plan's 265 um assumed the 123 um slice. The
+placed top reads +716 ps of setup slack on that path, so the larger distance
+still fits the 750 ps left outside the slice (see the run records).
 
 ``clk_core`` enters at the southwest corner and runs north in a 10 um strip
 west of slices 0 and 4, then east along the spine to the center, then through
@@ -647,9 +651,10 @@ at most 595 ps, and the skew at most 100 ps across all slices and the top, so
 that the block stays balanced with its neighbors. We plan 330 ps in the top
 and 230 ps inside a slice, 560 ps in all, which leaves 35 ps.
 
-The longest top path runs 160 um north in the clock strip, 269 um east along
-the spine to the center and 238 um through the H-tree to the clock pin of a
-corner slice, about 670 um in all. The H-tree balances the eight slice pins to
+The longest top path runs about 160 um north in the clock strip, 385 um east
+along the spine to the center and 330 um through the H-tree to the clock pin of
+a corner slice, about 875 um in all (the plan's 670 um assumed the 123 um
+slice). This is the main risk of the larger slice to the 595 ps limit. The H-tree balances the eight slice pins to
 each other. The slice tree runs from its north-edge pin to every register,
 including the port registers at the south edge about 120 um away. The
 registers of the top's center block are balanced to the slice's measured
@@ -697,12 +702,16 @@ Size
    * - top
      - 18,000
 
-``CAND_DEPTH`` moves the slice size most. Top-k and the candidate store scale
-with it at about 1,000 cells per entry, so by this estimate a depth of 11
-comes nearest the 22,000 cells per slice that the requirement expects. It is
-set at the first synthesis, within 10 to 16, from the synthesized count. The
-limits cap the cell count at twice the expected size, 44,000 per slice and
-36,000 at the top.
+``CAND_DEPTH`` moves the slice size most. The first synthesis gave 38,616
+cells at a depth of 12 and 34,475 at 10, so we set it to 10, the nearest legal
+depth to the 22,000 cells that the requirement expects. The slice is 1.6 times
+the estimate above, because the estimate counted an egress FIFO of 8 entries
+where the throughput needs 16, and because flops with a clock gate and a scan
+mux cost more cells than the estimate allowed. The top synthesized to 22,103
+cells, so the block holds about 8 x 34,475 + 22,103 = 298,000 cells against the
+194,000 of the requirement. Both levels stay under the limits' ceilings of
+44,000 cells per slice and 36,000 at the top. The run records give the counts
+by unit.
 
 Late kit update
 ---------------

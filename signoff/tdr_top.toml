@@ -26,6 +26,6 @@ model = ["tb/models/fakeram7_128x64.sv"]
 
 [[macro]]
 name = "tdr_slice"
-lef = "build/flow/tdr_slice/tdr_slice.lef"
+lef = "build/flow/tdr_top/slice/tdr_slice.lef"
 gds = "build/flow/tdr_slice/6_final.gds"
-lib = { slow = "build/flow/tdr_slice/tdr_slice_slow.lib", fast = "build/flow/tdr_slice/tdr_slice_fast.lib", typical = "build/flow/tdr_slice/tdr_slice_typical.lib" }
+lib = { slow = "build/flow/tdr_top/slice/tdr_slice_slow.lib", fast = "build/flow/tdr_top/slice/tdr_slice_fast.lib", typical = "build/flow/tdr_top/slice/tdr_slice_typical.lib" }

@@ -47,7 +47,7 @@ $(OUT)/1_synth.v: $(OUT)/synth.sum
 	cp $(ORFS_WORK)/reports/asap7/tdr_slice/base/synth_stat.txt $(OUT)/1_synth_stat.txt
 
 $(OUT)/scan.sum: $(OUT)/1_synth.v FORCE
-	$(call stamp,$(OUT)/1_synth.v $(FLOW_DIR)/scan.tcl $(LIBERTY))
+	$(call stamp,$(OUT)/1_synth.v $(FLOW_DIR)/scan.tcl $(ROOT)/flow/scripts/scan_swap.tcl $(LIBERTY))
 
 $(OUT)/2_scan.odb: $(OUT)/scan.sum
 	@mkdir -p $(LOGS)

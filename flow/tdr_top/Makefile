@@ -1,0 +1,85 @@
+FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+ROOT := $(abspath $(FLOW_DIR)/../..)
+include $(FLOW_DIR)/config.mk
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -ec
+.DEFAULT_GOAL := place
+
+OUT := $(ROOT)/build/flow/tdr_top
+LOGS := $(OUT)/logs
+VIEWS := $(OUT)/slice
+THREADS := 4
+OPENROAD := cd $(ROOT) && QT_QPA_PLATFORM=offscreen openroad -no_init -exit -threads $(THREADS)
+
+# ORFS SYNTHESIS
+ORFS_WORK := $(OUT)/orfs
+ORFS_RESULTS := $(ORFS_WORK)/results/asap7/tdr_top/base
+ORFS := $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(abspath $(FLOW_DIR)/config.mk) \
+          WORK_HOME=$(ORFS_WORK) NUM_CORES=$(THREADS) DONT_USE_CELLS="$(SYNTH_DONT_USE)"
+
+# SLICE DATABASE
+# The furthest stage of the slice that has an outline, from its floorplan on.
+SLICE_ODB ?= $(lastword $(sort $(wildcard $(ROOT)/build/flow/tdr_slice/[3-9]_*.odb)))
+SLICE_SDC := $(ROOT)/constraints/tdr_slice.func.sdc
+SCAN_SWAP := $(ROOT)/flow/scripts/scan_swap.tcl
+
+# CONTENT STAMPS
+# A stage reruns only when the hash of its inputs changes. The stamp file is rewritten only
+# then, so its time stamp follows the content and not the last edit.
+define stamp
+	@mkdir -p $(OUT)
+	@sha256sum $(1) | sed 's|$(ROOT)/||' | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+.PHONY: synth abstract floorplan pdn place clean FORCE
+
+synth: $(OUT)/1_synth.v
+abstract: $(VIEWS)/tdr_slice.lef
+floorplan: $(OUT)/2_floorplan.odb
+pdn: $(OUT)/3_pdn.odb
+place: $(OUT)/4_place.odb
+
+$(OUT)/synth.sum: FORCE
+	$(call stamp,$(VERILOG_FILES) $(FLOW_DIR)/config.mk $(FLOW_DIR)/synth_blackbox.tcl)
+
+$(OUT)/1_synth.v: $(OUT)/synth.sum
+	@mkdir -p $(LOGS)
+	$(ORFS) clean_synth
+	$(ORFS) $(ORFS_RESULTS)/1_2_yosys.v
+	cp $(ORFS_RESULTS)/1_2_yosys.v $@
+	cp $(ORFS_WORK)/reports/asap7/tdr_top/base/synth_stat.txt $(OUT)/1_synth_stat.txt
+
+$(OUT)/abstract.sum: FORCE
+	@test -n "$(SLICE_ODB)" || { echo "abstract: no slice database from floorplan on in build/flow/tdr_slice"; exit 1; }
+	$(call stamp,$(SLICE_ODB) $(SLICE_SDC) $(FLOW_DIR)/slice_abstract.tcl)
+
+$(VIEWS)/tdr_slice.lef: $(OUT)/abstract.sum
+	@mkdir -p $(LOGS)
+	for view in slow typical fast; do \
+	  export SLICE_ODB=$(SLICE_ODB) SLICE_VIEW=$$view; \
+	  $(OPENROAD) $(FLOW_DIR)/slice_abstract.tcl 2>&1 | tee $(LOGS)/slice_abstract_$$view.log; \
+	done
+
+$(OUT)/floorplan.sum: FORCE $(OUT)/1_synth.v $(VIEWS)/tdr_slice.lef
+	$(call stamp,$(OUT)/1_synth.v $(VIEWS)/tdr_slice.lef $(FLOW_DIR)/floorplan.tcl)
+
+$(OUT)/2_floorplan.odb: $(OUT)/floorplan.sum
+	$(OPENROAD) $(FLOW_DIR)/floorplan.tcl 2>&1 | tee $(LOGS)/2_floorplan.log
+
+$(OUT)/pdn.sum: FORCE $(OUT)/2_floorplan.odb
+	$(call stamp,$(OUT)/2_floorplan.odb $(FLOW_DIR)/pdn.tcl)
+
+$(OUT)/3_pdn.odb: $(OUT)/pdn.sum
+	$(OPENROAD) $(FLOW_DIR)/pdn.tcl 2>&1 | tee $(LOGS)/3_pdn.log
+
+$(OUT)/place.sum: FORCE $(OUT)/3_pdn.odb
+	@test -f $(SCAN_SWAP) || { echo "place: the shared scan swap $(SCAN_SWAP) is missing"; exit 1; }
+	$(call stamp,$(OUT)/3_pdn.odb $(VIEWS)/tdr_slice_slow.lib $(SDC_FILE) $(SCAN_SWAP) $(FLOW_DIR)/place.tcl)
+
+$(OUT)/4_place.odb: $(OUT)/place.sum
+	$(OPENROAD) $(FLOW_DIR)/place.tcl 2>&1 | tee $(LOGS)/4_place.log
+
+clean:
+	rm -rf $(OUT)

@@ -1,0 +1,60 @@
+Runs
+====
+
+One line per run that decided something. Setup and hold are at SS
+(0.63 V, 100 C) with ideal clocks and placement parasitics until the clock tree
+is built. Area is standard cells plus macros.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold (ps)
+     - overflow
+     - DRC
+     - area (um²)
+     - record
+   * - 1
+     - slice
+     - synthesis, ``CAND_DEPTH`` 12
+     -
+     -
+     -
+     -
+     -
+     - 10,475
+     - `Slice size at first synthesis <slice_first_synthesis.rst>`_
+   * - 2
+     - slice
+     - synthesis, ``CAND_DEPTH`` 10
+     -
+     -
+     -
+     -
+     -
+     - 9,937
+     - `Slice size at first synthesis <slice_first_synthesis.rst>`_
+   * - 3
+     - slice
+     - placement
+     - 0 (worst +74)
+     - 0
+     - +7.6
+     - not routed
+     - not routed
+     - 10,926
+     - `Slice trial placement <slice_trial_placement.rst>`_
+   * - 4
+     - top
+     - placement
+     - -36
+     - -1,595
+     -
+     - not routed
+     - not routed
+     -
+     - `Top trial placement <top_trial_placement.rst>`_

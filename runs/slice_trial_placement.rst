@@ -1,0 +1,33 @@
+Slice trial placement
+=====================
+
+``make -f flow/tdr_slice/Makefile place`` on the netlist of ``CAND_DEPTH`` 10:
+scan flops swapped in (10,465 ``SDFHx1``), core 170.05 x 119.88 um from 53%
+utilization, three macro columns, pins by interface, M5 and M6 straps, timing
+driven global placement at a density of 0.60, ``repair_design`` and detailed
+placement. Timing at SS with the functional SDC, ideal clocks and placement
+parasitics:
+
+::
+
+    wns max 0.00
+    tns max 0.00
+    worst slack max 74.18
+    worst slack min 7.59
+    Design area 10926 um^2 54% utilization.
+    place: SLVT 0 of 34148 cells (0.0%)
+
+The worst setup path is ``cq_ready`` into the candidate store's queue count
+(+74 ps), then the top-k merge (``u_topk.flit_upper`` to
+``u_topk.group_score[45]``, +90 ps, 19 cells). The egress clock has +142 ps at
+its ports and +217 ps inside. The reset bounds have +360 ps and the crossing
+bounds +627 ps.
+
+``signoff run signoff/tdr_slice.toml --early build/flow/tdr_slice/5_place.odb``
+gave SIGNOFF PARTIAL with lock, placement (taps), exceptions, constrained and
+sdc passing. ``scripts/check_floorplan.tcl`` passes every floorplan rule on
+this database, and fails six of them on a copy with the staging SRAM turned
+to R0.
+
+Not run yet: clock tree, hold repair, routing, the fast corner and the shift
+mode in the flow's own reports.
