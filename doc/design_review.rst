@@ -118,8 +118,9 @@ interface* as they stand.
        and that register gates ``ig_ready`` and ``eg_valid``. The timed path
        starts at this flop, and the logic behind the port resets on the
        following edge.
-     - sign-off setup timing of the flop-to-port path at slice and top
-       level, constraints check (``signoff --early``), bench runs
+     - setup of the flop-to-port path in the placed slice (+236.8 ps to
+       ``ig_ready``, +194.3 ps to ``eg_valid``, run record *Slice trial
+       placement*), later sign-off timing at both levels, bench runs
        ``core_reset`` and ``egress_reset``
    * - 11
      - A core reset in mid-packet leaves the rest of the packet on the port.

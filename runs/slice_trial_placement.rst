@@ -23,6 +23,19 @@ The worst setup path is ``cq_ready`` into the candidate store's queue count
 its ports and +217 ps inside. The reset bounds have +360 ps and the crossing
 bounds +627 ps.
 
+The handshake gates are timed from the local reset registers, as the second
+design review asked (a ``report_checks`` through ``*local_q*/QN`` on this
+database):
+
+::
+
+    Startpoint: u_reset_core.local_q$_DFF_P_
+    Endpoint: ig_ready (output port clocked by clk_core)
+            236.8   slack (MET)
+    Startpoint: u_reset_egress.local_q$_DFF_P_
+    Endpoint: eg_valid (output port clocked by clk_egress)
+            194.3   slack (MET)
+
 ``signoff run signoff/tdr_slice.toml --early build/flow/tdr_slice/5_place.odb``
 gave SIGNOFF PARTIAL with lock, placement (taps), exceptions, constrained and
 sdc passing. ``scripts/check_floorplan.tcl`` passes every floorplan rule on
