@@ -1,9 +1,9 @@
 Katydid-TDR design review
 =========================
 
-The plan was reviewed before design work by engineers who had no part in it
-and worked from the requirements and the plan alone. Each fault below was
-shown with a concrete failing case, and the plan was changed for every one.
+The plan was reviewed before design work from the requirements and the plan
+alone, apart from its design. Each fault below was shown with a concrete
+failing case, and the plan was changed for every one.
 The first review found items 1 to 7, and a second review of the changed plan
 found items 8 to 11. Every fix is part of *Katydid-TDR specification* and *Katydid-TDR
 interface* as they stand.
@@ -133,6 +133,86 @@ interface* as they stand.
        every port with a control flit at round 0, in all four routers
        together.
      - bench run ``core_reset`` (asserted in mid-packet)
+
+A third review took the plan as it stood after the first synthesis, when the
+slice had grown to 34,475 cells and the die to about 771 x 324 um. It found
+items 12 to 18.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 32 8 32 24
+
+   * - #
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - 12
+     - The clock path from the southwest corner to a corner slice grew from
+       about 670 to about 875 um. At the delay per um that the plan's 330 ps
+       implied, the top takes about 431 ps, and with the 230 ps slice tree
+       the insertion is about 661 ps against the 595 ps limit.
+     - high
+     - Open. The die now follows the 172 um slice, which shortens the path.
+       A trial clock tree on the placed top, with clock wires on M5 and M6,
+       will re-split the 595 ps from a measurement and keep a reserve for the
+       late kit update's added capacitance.
+     - clock insertion and skew script of the first full pass (not written
+       yet)
+   * - 13
+     - With propagated clocks, insertion delay seems to come out of the
+       470 ps and 450 ps port budgets, so ``ig_ready`` and the egress outputs
+       would miss, and inputs would miss hold at SS.
+     - none
+     - Not a fault. The port delays count from the mean clock arrival at the
+       port registers (``at_mean_arrival``), as sign-off requires, so the
+       insertion is not spent from the budget. What remains is the skew of the
+       port registers around that mean, which sign-off holds to 5% of the
+       period or 30 ps.
+     - sign-off checks ``sdc`` and ``clocks``
+   * - 14
+     - The die width was computed from the 181.3 um slice of ``CAND_DEPTH``
+       12, while the slice at depth 10 is 172.2 um. Either the channels grow
+       to 24 um or the slice utilization falls to 50%.
+     - medium
+     - The top floorplan takes the slice size from the placed slice database,
+       and the documents give the die from that run.
+     - top trial placement (run records)
+   * - 15
+     - The restart said the core side waits until the sampled read pointer
+       "has settled", but nothing told the core side that the pointer had
+       frozen. A core side that sampled early would rewind past a descriptor
+       taken at the freeze edge and send it twice.
+     - medium
+     - The egress side raises its restart request one edge after the freeze,
+       and the core side acts only on the synchronized request, so the
+       pointer it samples is the frozen one. The pointer counts entries taken
+       in full, a descriptor flit has an entry of its own, and ``rst_core_n``
+       clears pointer, request and acknowledgment on both sides.
+     - Murphi model ``egress_restart``, bench runs ``egress_reset``,
+       ``egress_reset_last`` and ``core_reset``
+   * - 16
+     - The interface still gave ``CAND_DEPTH`` as 12 after the design moved
+       to 10. Under reroute with capacity 1, a token whose first eight
+       experts are full ends its walk with two grants at depth 10 and four at
+       depth 12.
+     - medium
+     - The interface gives 10, and the bench's reference walks 10 candidates.
+     - bench run ``capacity_reroute``
+   * - 17
+     - The throughput section derived 8 FIFO entries while the floorplan and
+       size sections used 16.
+     - low
+     - The throughput section now takes 16 entries from the transaction-level
+       model and shows why 8 miss.
+     - transaction-level model, bench run ``workload``
+   * - 18
+     - A ban list of the late kit update written by cell name could miss a
+       five-input compound gate such as the ``A2O1A1O1I`` family.
+     - low
+     - The update script picks the banned cells by function and input count
+       from the Liberty.
+     - the late kit update's own count of banned instances (not written yet)
 
 These were also noted and are not faults. The first-grant latency is exactly
 the 5-cycle limit once the one-hot decode stage is counted, so no stage may be

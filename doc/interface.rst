@@ -9,7 +9,7 @@ Everything here is visible at a port or in a register that a test can observe
 through the ports.
 
 Sizes used below: eight slices (`slice_id` 0 to 7), 128 experts (slice s owns
-experts 16s to 16s+15), `CAND_DEPTH` candidates per token (12), k up to 8.
+experts 16s to 16s+15), `CAND_DEPTH` candidates per token (10), k up to 8.
 
 Conventions
 -----------

@@ -251,7 +251,7 @@ token of the block.
      - cycles per token
    * - allocator
      - one candidate per cycle, k to ``CAND_DEPTH`` candidates
-     - 8 to 12
+     - 8 to 10
    * - ingress port
      - 49 flits for one token in eight
      - 6.1
@@ -277,10 +277,14 @@ would need 32 cycles per token at each destination and leave no margin at all.
 
 During a transfer the reader supplies one flit per core cycle (0.85 flits per
 ns) against the 1.0 flit per ns that the egress drains. A transfer lasts
-37.6 ns, so a full FIFO loses 37.6 - 32 = 5.6 flits over it. The FIFO starts
-with 8 entries of two flits (16 flits), which keeps the egress busy through
-two back-to-back transfers (11.3 flits) with about 5 flits left to cover the
-pointer crossing. The transaction-level model sets the final depth.
+37.6 ns, so a full FIFO loses 37.6 - 32 = 5.6 flits over it. On that count
+alone 8 entries of two flits (16 flits) would ride through two back-to-back
+transfers (11.3 flits). Transfers arrive in longer runs than two, though, and
+the token-store banks are about 95% busy, so the transaction-level model gave
+32.1 cycles per token at 512 tokens with 8 entries and 31.2 with 16 (see
+*Reference and throughput models*). We use 16 entries. A descriptor flit takes
+an entry of its own and the 32 payload flits take 16 more, so two packets never
+share an entry.
 
 The ``workload`` run prints ``FIGURE cycles_per_token X``, measured from the
 first ingress flit to the last egress flit of at least 512 tokens. It includes
@@ -342,9 +346,14 @@ egress side and restarts it without losing or repeating a descriptor:
 
 1. The local reset register of the egress side asserts. On that edge
    ``eg_valid`` goes low and the FIFO read pointer freezes with its value.
-2. The core side sees the reset through its own synchronizer. It waits until
-   the read pointer that it samples has settled on the frozen value, which
-   the Murphi model ``egress_restart`` checks.
+2. One egress edge after the freeze, the egress side raises a restart
+   request, which crosses to the core side through a two-stage synchronizer.
+   Because the request rises only after the last edge at which the read
+   pointer can move, the synchronized pointer that the core side samples
+   once it sees the request is the frozen one. The read pointer counts
+   entries whose flits have all been taken on ``eg_*``. The Murphi model
+   ``egress_restart`` checks this with synchronizers that settle a cycle
+   late and Gray pointers that settle to any mix of old and new bits.
 3. The core side retires every descriptor whose last flit was taken. It sets
    its write pointer to the read pointer, which empties the FIFO, and rewinds
    its descriptor and token-store reads to the oldest descriptor not taken in
@@ -353,8 +362,10 @@ egress side and restarts it without losing or repeating a descriptor:
    only when its own reset has been released and the acknowledgment has
    arrived, and it resends the rewound descriptor from its descriptor flit.
 
-Because assertion is synchronized, the edge that freezes the read pointer is
-the edge that gates ``eg_valid``. No flit is taken after that edge, so the
+``rst_core_n`` clears the read pointer, the request and the acknowledgment on
+both sides, so the egress side leaves a core reset without a handshake, with an
+empty FIFO. Because assertion is synchronized, the edge that freezes the read
+pointer is the edge that gates ``eg_valid``. No flit is taken after that edge, so the
 frozen pointer and the core side's record of flits taken agree. Ingress, allocation and
 the crossbar go on during an egress reset until backpressure stops them.
 
@@ -720,9 +731,10 @@ After the first closure a kit update arrives, and the frozen slice and top are
 closed again by ECO. A script builds the updated platform from the installed
 kit under the build folder with these changes:
 
-* AOI and OAI gates with five or more inputs become don't-use in every Vt
-  (``AOI221``, ``AOI222``, ``AOI311``, ``AOI32``, ``AOI321``, ``AOI322``,
-  ``AOI33``, ``AOI331``, ``AOI332``, ``AOI333`` and the same OAI functions).
+* AOI and OAI gates with five or more inputs become don't-use in every Vt.
+  The script picks them from the Liberty by function and input count, not by
+  name, so that compound cells such as the ``A2O1A1O1I`` family are caught
+  along with ``AOI221`` to ``AOI333`` and their OAI twins.
 * The lowest-drive SLVT cell of each function becomes don't-use.
 * Wire capacitance per unit length rises by 8% on M1 to M3 and 12% on M4 to
   M7.

@@ -42,5 +42,11 @@ sdc passing. ``scripts/check_floorplan.tcl`` passes every floorplan rule on
 this database, and fails six of them on a copy with the staging SRAM turned
 to R0.
 
+The placement stage stops on an SDC name that matches nothing, an
+unconstrained endpoint, a macro outside the core or overlapping another, and a
+cell on no supply net. Each stop was seen once on a broken copy: a misspelled
+port in the SDC, an output delay removed (199 endpoints reported), bank 1 moved
+onto bank 0, and a VDD pin disconnected.
+
 Not run yet: clock tree, hold repair, routing, the fast corner and the shift
 mode in the flow's own reports.
