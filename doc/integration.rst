@@ -2,7 +2,7 @@ Katydid-TDR integration notes
 =============================
 
 The chip places four Katydid-TDR routers, one per quadrant of matrix engines.
-Each is a hard block, ``tdr_top``, of about 771 x 324 um in ASAP7, closed at
+Each is a hard block, ``tdr_top``, of about 735 x 324 um in ASAP7, closed at
 850 MHz at SS. Inside it the slice ``tdr_slice`` is placed eight times in two
 rows on either side of a horizontal spine. The block is handed over as GDS,
 LEF, Liberty, netlist, SPEF and SDC, all built by ``make``, together with the
@@ -20,7 +20,7 @@ routing. The outline joins the limits at RTL freeze and will not move after
 that, including in the ECO for the late kit update.
 
 Taking the origin at the southwest corner, slice columns start at about
-x = 10, 203, 397 and 590 um. Slices 0 to 3 form the upper row and 4 to 7 the
+x = 10, 194, 378 and 562 um. Slices 0 to 3 form the upper row and 4 to 7 the
 lower row, both numbered west to east. The lower row spans y = 5 to 127 um, the
 spine y = 127 to 197 um and the upper row y = 197 to 319 um. These coordinates
 follow from the trial placement (see the run records) and may move until RTL
@@ -63,7 +63,7 @@ The ``ig`` ports are constrained with 470 ps input and output delay against
 Slice abstract and pin order
 ----------------------------
 
-The slice is about 181 x 122 um and routes on M1 to M6, with power pins on M6.
+The slice is about 172 x 122 um and routes on M1 to M6, with power pins on M6.
 Its outer edge is south in its own coordinates. The lower row is placed R0 and
 the upper row MX, so the outer edge of the upper row faces the die's north
 side. The west to east order of pins is the same in both rows.
@@ -155,10 +155,10 @@ estimates:
      - estimate
      - fixed or measured
    * - die
-     - about 771 x 324 um (trial placement)
+     - about 735 x 324 um (trial placement)
      - at RTL freeze
    * - slice
-     - about 181 x 122 um (trial placement)
+     - about 172 x 122 um (trial placement)
      - at RTL freeze
    * - cells
      - about 298,000 (first synthesis; the requirement expects 194,000)

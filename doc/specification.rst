@@ -577,9 +577,9 @@ the same pin order to the crossbar. Slice columns are 0 to 3 west to east in
 the upper row and 4 to 7 in the lower row, and ``slice_id`` is tied to match.
 
 The die width is the clock strip, four slices and three channels:
-9.98 + 4 x 181.33 + 3 x 11.96 = 771.2 um. The die height is two slice rows,
+9.98 + 4 x 172.21 + 3 x 11.97 = 734.7 um. The die height is two slice rows,
 the spine and a 5 um margin at the north and south edges for the data ports:
-2 x 122.04 + 70 + 2 x 5 = 324.1 um. The channels are 11.96 um, on the M5 pitch
+2 x 122.04 + 70 + 2 x 5 = 324.1 um. The channels are 11.97 um, on the M5 pitch
 and within the 12 um that the requirement allows, and hold no logic. The plan
 estimated 538 x 320 um from a slice of 123 um. The die joins the limits at RTL
 freeze.
@@ -621,12 +621,13 @@ fits in about 60 um of spine length at 60% density.
 
 Taking the die origin at the southwest corner, the lower row spans y = 5 to
 127 um, the spine y = 127 to 197 um and the upper row y = 197 to 319 um. The
-spine center is at about (390, 162) um, the middle of the slice array. The far
+spine center is at about (367, 162) um, the middle of the slice array. The far
 ports lie in slices 0, 3, 4 and 7. From the ``xs`` pins of slice 0, over its
-ingress column at about x = 55 um, to the spine center is about 335 um east and
-35 um south, about 370 um. The plan's 265 um assumed the 123 um slice. The
-placed top reads +716 ps of setup slack on that path, so the larger distance
-still fits the 750 ps left outside the slice (see the run records).
+ingress column at about x = 55 um, to the spine center is about 312 um east and
+35 um south, about 350 um. The plan's 265 um assumed the 123 um slice. The
+placed top read +716 ps of setup slack on that path with the wider slice of
+``CAND_DEPTH`` 12, so the larger distance still fits the 750 ps left outside the
+slice (see the run records).
 
 ``clk_core`` enters at the southwest corner and runs north in a 10 um strip
 west of slices 0 and 4, then east along the spine to the center, then through
@@ -662,9 +663,9 @@ at most 595 ps, and the skew at most 100 ps across all slices and the top, so
 that the block stays balanced with its neighbors. We plan 330 ps in the top
 and 230 ps inside a slice, 560 ps in all, which leaves 35 ps.
 
-The longest top path runs about 160 um north in the clock strip, 385 um east
-along the spine to the center and 330 um through the H-tree to the clock pin of
-a corner slice, about 875 um in all (the plan's 670 um assumed the 123 um
+The longest top path runs about 160 um north in the clock strip, 367 um east
+along the spine to the center and 315 um through the H-tree to the clock pin of
+a corner slice, about 840 um in all (the plan's 670 um assumed the 123 um
 slice). This is the main risk of the larger slice to the 595 ps limit. The H-tree balances the eight slice pins to
 each other. The slice tree runs from its north-edge pin to every register,
 including the port registers at the south edge about 120 um away. The

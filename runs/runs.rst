@@ -58,3 +58,13 @@ is built. Area is standard cells plus macros.
      - not routed
      -
      - `Top trial placement <top_trial_placement.rst>`_
+   * - 5
+     - top
+     - placement, registered batch clear, 172 um slice
+     - 0 (worst +160)
+     - 0
+     - +8.7
+     - not routed
+     - not routed
+     - 3,351 (top cells)
+     - `Top trial placement <top_trial_placement.rst>`_

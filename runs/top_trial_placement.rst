@@ -43,10 +43,28 @@ assertions on.
      - -24.1
      - -932.7
      - the same
-   * - registered clear
-     - see the run table
-     -
-     -
+   * - registered clear, slice of ``CAND_DEPTH`` 10
+     - 0 (worst +160.4)
+     - 0
+     - the allocator loop, ``decode_onehot[45]`` to ``decode_onehot[75]``,
+       957.7 ps
+
+The last run also took the slice of ``CAND_DEPTH`` 10 (172.2 x 122.0 um), so
+the die shrank to 734.7 x 324.1 um with 11.97 um channels. The top synthesized
+to 21,746 cells (3,351 um²). From its log:
+
+::
+
+    floorplan: die 734.724 x 324.080 um, slice 172.206 x 122.040 um
+    floorplan: clock strip 9.984 um, channels 11.97 um, spine 70.000 um (y 127.040 to 197.040)
+    tns max 0.00
+    wns max 0.00
+    worst slack min 8.70
+    place: spine utilization 9.7% (4960 um2 of cells in 51181 um2 of rows)
+    place: 23477 cells without taps, 2582 SLVT (11.0%)
+
+The allocator loop keeps 160 ps against the plan's 40 ps reserve for the late
+kit update.
 
 Other figures of the second placement: reset bound +182 ps, slice 0 ``xs_data``
 to the crossbar register +716 ps, crossbar to slice 3 ``xd_data`` +769 ps,

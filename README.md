@@ -23,12 +23,12 @@ are still to come.
 | throughput, workload | at most 32 cycles per token | 30.978 | `make bench` (`bench_cycles_per_token`) |
 | mutants | 26 of 30, 14 of 20 in control | pass | `make mutants` |
 | slice cells | about 22,000 (ceiling 44,000) | 34,475 at `CAND_DEPTH` 10 | slice synthesis, runs/slice_first_synthesis.rst |
-| top cells | about 18,000 (ceiling 36,000) | 22,103 plus 8 slices | top synthesis, runs/top_trial_placement.rst |
+| top cells | about 18,000 (ceiling 36,000) | 21,746 plus 8 slices | top synthesis, runs/top_trial_placement.rst |
 | slice setup at SS, placed | within about 5% of 1176 ps | +74 ps, no violation (ideal clock) | runs/slice_trial_placement.rst |
-| top setup at SS, placed | within about 5% of 1176 ps | see runs/runs.rst | runs/top_trial_placement.rst |
+| top setup at SS, placed | within about 5% of 1176 ps | +160 ps, no violation (ideal clock) | runs/top_trial_placement.rst |
 | slice utilization | 53% at RTL freeze | 53.3% at floorplan, 54% placed | runs/slice_trial_placement.rst |
-| channels between slices | at most 12 um | 11.96 um | runs/top_trial_placement.rst |
-| SLVT share | at most 25% of cells | 0% slice, 9.0% top (placed) | runs/ |
+| channels between slices | at most 12 um | 11.97 um | runs/top_trial_placement.rst |
+| SLVT share | at most 25% of cells | 0% slice, 11.0% top (placed) | runs/ |
 | setup and hold with extracted parasitics, clock insertion (595 ps), skew (100 ps), IR drop (1.0% slice, 2.0% top), DRC, LVS | sign-off | not run yet | |
 
 ## Using it
@@ -67,7 +67,7 @@ models.
 
 - Clock trees, routing, GDS, scan stitching and the full sign-off run of both
   levels.
-- The slice is 1.6 times the planned size, so the die is about 735 to 771 um
-  wide instead of 540 um. The changed plan is in review (see
-  doc/design_review.rst).
+- The slice is 1.6 times the planned size (34,475 cells), so the die is about
+  735 x 324 um instead of 540 x 320 um, and the longer clock path threatens the
+  595 ps insertion limit (doc/design_review.rst, item 12).
 - Surviving mutants are being answered with better tests.
