@@ -17,6 +17,7 @@ Conventions
 * Every handshake port is valid/ready. A transfer happens at a rising edge of
   the port's clock where `valid` and `ready` are both high. Once `valid` is
   high it stays high, with the data unchanged, until the transfer.
+* While `valid` is low, the other signals of the port carry no meaning.
 * Bit 0 is the least significant bit. Unused bits of an output flit are zero,
   unused bits of an input flit are ignored.
 * A BF16 value is sign (bit 15), exponent (14:7) and mantissa (6:0).
@@ -396,7 +397,9 @@ destination may follow with no idle cycle.
      - 0
      - zero
 
-Each destination keeps the descriptors whose expert it owns.
+Each destination keeps the descriptors whose expert it owns. A slice holds
+every descriptor of the tokens in its token store, 128 at most, so a transfer
+is never refused.
 
 Credits: the scheduler holds a count of free token-store slots per destination,
 16 after reset, decremented at each grant to it. The destination pulses

@@ -795,7 +795,9 @@ the slices where they stand, through the top. Its runs are selected by
    * - ``malformed``
      - packets of every length class under random backpressure
    * - ``one_slice``
-     - two back-to-back tokens that each win eight experts of one slice
+     - two back-to-back tokens that each win eight experts of one slice, then
+       every token store and descriptor queue filled twice (128 descriptors
+       per slice) with the egress held
    * - ``batch_mix``
      - a batch start while tokens of the old batch wait in staging, with the
        batch field checked in every descriptor
@@ -804,7 +806,10 @@ the slices where they stand, through the top. Its runs are selected by
        split into passes around it, and every slice then taking exactly 16
        tokens (the crossbar cases of the protocol models)
 
-Together the twelve runs must take under 20 s in Verilator. The egress restart
+``workload``, ``egress_reset``, ``egress_reset_last`` and ``one_slice`` end
+with four batch starts in a row. The round after them is delivered only if
+every token-store slot and credit came back, which catches a slot that is never
+freed. Together the twelve runs must take under 20 s in Verilator. The egress restart
 cases of the protocol models run inside ``egress_reset`` and
 ``egress_reset_last``.
 

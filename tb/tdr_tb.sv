@@ -34,6 +34,8 @@ module tdr_tb;
   real   time_limit = 0.0;
   bit    running = 1'b0;
   int    batch_starts = 0;
+  real   workload_end = -1.0;  // last egress flit of the measured traffic
+  int    workload_tokens = 0;
 
   // SCORE BUILDING
   logic [15:0] scores [EXPERTS];
@@ -182,15 +184,17 @@ module tdr_tb;
   // VERDICT
   task automatic end_run();
     real cycles;
+    int  tokens;
     if (test_name == "workload") begin
+      tokens = workload_tokens > 0 ? workload_tokens : state.tokens_built;
       if (state.first_ingress_time < 0.0)
         cycles = $realtime / period_core;
-      else if (state.last_egress_time < state.first_ingress_time)
+      else if (workload_end < state.first_ingress_time)
         cycles = ($realtime - state.first_ingress_time) / period_core;
       else
-        cycles = (state.last_egress_time - state.first_ingress_time) / period_core;
-      $display("tokens %0d, core cycles %0.1f", state.tokens_built, cycles);
-      $display("FIGURE cycles_per_token %0.3f", cycles / real'(state.tokens_built > 0 ? state.tokens_built : 1));
+        cycles = (workload_end - state.first_ingress_time) / period_core;
+      $display("tokens %0d, core cycles %0.1f", tokens, cycles);
+      $display("FIGURE cycles_per_token %0.3f", cycles / real'(tokens > 0 ? tokens : 1));
     end
     $display("packets checked %0d, cut by a reset %0d", state.received, state.eg_cut_packets);
     if (state.error_count == 0)
@@ -682,6 +686,47 @@ module tdr_tb;
         state.report_error($sformatf("eg%0d took a flit while held", p));
   endtask
 
+  // Four batch starts in a row bring the batch number back to the one in use, and the last of them waits until no
+  // token of that batch is left in the block. The round behind them is delivered only if every token-store slot
+  // and credit of the run came back.
+  task automatic cycle_batches();
+    int waited;
+    for (int i = 0; i < 4; i++)
+      state.put_config(0, 4095, 8, 1'b0, 1'b1);
+    for (int p = 0; p < PORTS; p++) begin
+      fill_top8();
+      state.put_token(scores);
+    end
+    install_built();
+
+    waited = 0;
+    while ((!state.streams_empty() || state.outstanding_total() != 0) && waited < 4000) begin
+      @(posedge clk_core);
+      waited++;
+    end
+    if (waited >= 4000)
+      state.report_error("the round after four batch starts was not delivered, so a token of the run is still held");
+  endtask
+
+  // With every egress port held, each slice gets 16 tokens that win eight of its experts, so its token store is
+  // full and 128 descriptors wait in its queues, most of them behind an earlier one of the same expert. Paired
+  // tokens go to the same slice two by two in token order.
+  task automatic fill_queues(int offset, bit paired);
+    for (int n = 0; n < 16 * PORTS; n++) begin
+      fill_top8(((paired ? n / 2 : n + n / PORTS) + offset) % PORTS);
+      state.put_token(scores);
+    end
+    ready_block = '1;
+    install_built();
+    while (!state.streams_empty())
+      @(posedge clk_core);
+
+    // room for the last transfers out of staging
+    repeat (200) @(posedge clk_core);
+    #0.301;
+    ready_block = '0;
+  endtask
+
   // TESTS
   task automatic test_workload();
     state.phase_begin();
@@ -691,6 +736,10 @@ module tdr_tb;
         state.put_token(scores);
       end
     start_traffic(200000.0);
+    drain();
+    workload_end = state.last_egress_time;
+    workload_tokens = state.tokens_built;
+    cycle_batches();
     drain();
   endtask
 
@@ -802,6 +851,8 @@ module tdr_tb;
       egress_reset_pair(1 << i);
     end
     drain();
+    cycle_batches();
+    drain();
   endtask
 
   task automatic test_egress_reset_last();
@@ -822,6 +873,8 @@ module tdr_tb;
       wait_received(640 + 100 * lag);
       egress_reset_after_last(lag);
     end
+    drain();
+    cycle_batches();
     drain();
   endtask
 
@@ -853,7 +906,8 @@ module tdr_tb;
     drain();
   endtask
 
-  // Tokens that each win eight experts of one slice, two of them back to back on the same slice first
+  // Tokens that each win eight experts of one slice, two of them back to back on the same slice first, then full
+  // token stores and descriptor queues on every slice
   task automatic test_one_slice();
     int target;
     state.phase_begin();
@@ -870,6 +924,14 @@ module tdr_tb;
         target = $urandom_range(PORTS - 1);
     end
     start_traffic(60000.0);
+    drain();
+
+    // full queues, twice in a new order
+    fill_queues($urandom_range(PORTS - 1), 1'b0);
+    drain();
+    fill_queues($urandom_range(PORTS - 1), 1'b1);
+    drain();
+    cycle_batches();
     drain();
   endtask
 
