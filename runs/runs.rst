@@ -1,7 +1,8 @@
 Runs
 ====
 
-One line per run that decided something. Setup and hold are at SS
+One line per run of the flow that decided something. Function runs, such as
+`Mutants at the top level <mutants_first.rst>`_, have records of their own. Setup and hold are at SS
 (0.63 V, 100 C) with ideal clocks and placement parasitics until the clock tree
 is built. Area is standard cells plus macros.
 
