@@ -14,5 +14,6 @@ hard slice around a spine that holds the allocator and the crossbar.
    specification
    interface
    model
+   protocol_models
    integration
    design_review
