@@ -70,4 +70,11 @@ models.
 - The slice is 1.6 times the planned size (34,475 cells), so the die is about
   735 x 324 um instead of 540 x 320 um, and the longer clock path threatens the
   595 ps insertion limit (doc/design_review.rst, item 12).
-- Surviving mutants are being answered with better tests.
+- The workload figure depends on the stimulus seed. At 512 tokens seeds 1 to 8
+  gave 30.978, 31.175, 30.825, 32.004, 31.021, 31.811, 31.642 and 32.107
+  cycles per token (mean 31.45), so two of eight random workloads miss the
+  limit of 32. The bench and sign-off use seed 1. The slowest slice's egress
+  and the strict token order, which stalls allocation while one slice's
+  staging is full, set the spread.
+- Five mutants survive because they change nothing at the top ports
+  (runs/mutants_first.rst).
