@@ -73,8 +73,8 @@ models.
 - The workload figure depends on the stimulus seed. At 512 tokens seeds 1 to 8
   gave 30.978, 31.175, 30.825, 32.004, 31.021, 31.811, 31.642 and 32.107
   cycles per token (mean 31.45), so two of eight random workloads miss the
-  limit of 32. The bench and sign-off use seed 1. The slowest slice's egress
-  and the strict token order, which stalls allocation while one slice's
-  staging is full, set the spread.
+  limit of 32. The bench and sign-off use seed 1. The likely causes, not yet
+  measured, are the uneven split of descriptors over the slices and the strict
+  token order, which stalls allocation while one slice's staging is full.
 - Five mutants survive because they change nothing at the top ports
   (runs/mutants_first.rst).
