@@ -153,12 +153,15 @@ items 12 to 18.
        implied, the top takes about 431 ps, and with the 230 ps slice tree
        the insertion is about 661 ps against the 595 ps limit.
      - high
-     - Open. The die now follows the 172 um slice, which shortens the path.
-       A trial clock tree on the placed top, with clock wires on M5 and M6,
-       will re-split the 595 ps from a measurement and keep a reserve for the
-       late kit update's added capacitance.
-     - clock insertion and skew script of the first full pass (not written
-       yet)
+     - Open, and confirmed by measurement. The slice tree measured 307 to
+       372 ps at SS (mean 338 ps, skew 65 ps), because the tree builder puts
+       the 257 clock gates on a tree of their own. A buffered 845 um trunk
+       estimate gave 464 ps on M5 and 289 ps on M7 at double width, so the
+       total is 661 to 836 ps against 595 ps. The fix under way is a
+       hand-built M7 trunk and H-tree at the top and a shallower gate tree in
+       the slice.
+     - run record *Slice trial clock tree*; the clock insertion and skew
+       script of the first full pass (not written yet)
    * - 13
      - With propagated clocks, insertion delay seems to come out of the
        470 ps and 450 ps port budgets, so ``ig_ready`` and the egress outputs

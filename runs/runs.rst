@@ -69,3 +69,13 @@ is built. Area is standard cells plus macros.
      - not routed
      - 3,351 (top cells)
      - `Top trial placement <top_trial_placement.rst>`_
+   * - 6
+     - slice
+     - clock tree, repair at SS and FF
+     - 0 (worst +9.2)
+     - 0
+     - +26.3 (FF +14.6)
+     - not routed
+     - not routed
+     - 11,825
+     - `Slice trial clock tree <slice_trial_cts.rst>`_

@@ -28,13 +28,14 @@ endef
 
 LIBERTY := $(FLOW_DIR)/liberty.tcl
 
-.PHONY: synth scan floorplan pdn place clean FORCE
+.PHONY: synth scan floorplan pdn place cts clean FORCE
 
 synth: $(OUT)/1_synth.v
 scan: $(OUT)/2_scan.odb
 floorplan: $(OUT)/3_floorplan.odb
 pdn: $(OUT)/4_pdn.odb
 place: $(OUT)/5_place.odb
+cts: $(OUT)/6_cts.odb
 
 $(OUT)/synth.sum: FORCE
 	$(call stamp,$(VERILOG_FILES) $(FLOW_DIR)/config.mk)
@@ -70,6 +71,12 @@ $(OUT)/place.sum: $(OUT)/4_pdn.odb FORCE
 
 $(OUT)/5_place.odb: $(OUT)/place.sum
 	$(OPENROAD) $(FLOW_DIR)/place.tcl 2>&1 | tee $(LOGS)/5_place.log
+
+$(OUT)/cts.sum: $(OUT)/5_place.odb FORCE
+	$(call stamp,$(OUT)/5_place.odb $(FLOW_DIR)/cts.tcl $(SDC_FILE))
+
+$(OUT)/6_cts.odb: $(OUT)/cts.sum
+	$(OPENROAD) $(FLOW_DIR)/cts.tcl 2>&1 | tee $(LOGS)/6_cts.log
 
 clean:
 	rm -rf $(OUT)
