@@ -2,36 +2,15 @@ FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 ROOT := $(abspath $(FLOW_DIR)/../..)
 include $(FLOW_DIR)/config.mk
 
-SHELL := /bin/bash
-.SHELLFLAGS := -o pipefail -ec
+include $(ROOT)/flow/common.mk
 .DEFAULT_GOAL := place
-
-OUT := $(ROOT)/build/flow/tdr_top
-LOGS := $(OUT)/logs
 VIEWS := $(OUT)/slice
-THREADS := 4
-OPENROAD := cd $(ROOT) && QT_QPA_PLATFORM=offscreen openroad -no_init -exit -threads $(THREADS)
-
-# ORFS SYNTHESIS
-ORFS_WORK := $(OUT)/orfs
-ORFS_RESULTS := $(ORFS_WORK)/results/asap7/tdr_top/base
-ORFS := $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(abspath $(FLOW_DIR)/config.mk) \
-          WORK_HOME=$(ORFS_WORK) NUM_CORES=$(THREADS) DONT_USE_CELLS="$(SYNTH_DONT_USE)"
 
 # SLICE DATABASE
 # The furthest stage of the slice that has an outline, from its floorplan on.
 SLICE_ODB ?= $(lastword $(sort $(wildcard $(ROOT)/build/flow/tdr_slice/[3-9]_*.odb)))
 SLICE_SDC := $(ROOT)/constraints/tdr_slice.func.sdc
 SCAN_SWAP := $(ROOT)/flow/scripts/scan_swap.tcl
-
-# CONTENT STAMPS
-# A stage reruns only when the hash of its inputs changes. The stamp file is rewritten only
-# then, so its time stamp follows the content and not the last edit.
-define stamp
-	@mkdir -p $(OUT)
-	@sha256sum $(1) | sed 's|$(ROOT)/||' | sha256sum > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
-endef
 
 .PHONY: synth abstract floorplan pdn place clean FORCE
 
