@@ -9,7 +9,7 @@ TOP_OUT := build/flow/tdr_top
 OPENROAD := openroad -exit -no_init -threads 4
 
 .PHONY: check model-tests designs bench mutants coverage place-slice place-top early \
-        floorplan-check floorplan-check-fault model clean
+        floorplan-check floorplan-check-fault scan-check model clean
 
 # CI
 check: model-tests designs bench mutants place-slice early floorplan-check floorplan-check-fault
@@ -62,6 +62,12 @@ floorplan-check-fault: place-slice
 	  $(OPENROAD) scripts/check_floorplan.tcl; then \
 	  echo "floorplan check passed a turned staging SRAM"; exit 1; \
 	fi
+
+# SCAN SHIFT
+# A shift through every chain of the placed slice; about four minutes, so outside CI.
+scan-check: place-slice
+	NETLIST_ODB=$(SLICE_OUT)/5_place.odb NETLIST_V=$(SLICE_OUT)/5_place.v $(OPENROAD) scripts/write_netlist.tcl
+	python3 tests/scan_shift.py $(SLICE_OUT)/5_place.v --top tdr_slice --work build/scan_check
 
 clean:
 	rm -rf build/flow build/signoff

@@ -46,7 +46,7 @@ $(OUT)/4_pdn.odb: $(OUT)/pdn.sum
 	$(OPENROAD) $(FLOW_DIR)/pdn.tcl 2>&1 | tee $(LOGS)/4_pdn.log
 
 $(OUT)/place.sum: $(OUT)/4_pdn.odb FORCE
-	$(call stamp,$(OUT)/4_pdn.odb $(FLOW_DIR)/place.tcl $(LIBERTY) $(SDC_FILE))
+	$(call stamp,$(OUT)/4_pdn.odb $(FLOW_DIR)/place.tcl $(ROOT)/flow/scripts/scan_stitch.tcl $(LIBERTY) $(SDC_FILE))
 
 $(OUT)/5_place.odb: $(OUT)/place.sum
 	$(OPENROAD) $(FLOW_DIR)/place.tcl 2>&1 | tee $(LOGS)/5_place.log

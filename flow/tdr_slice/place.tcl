@@ -54,6 +54,9 @@ foreach port {scan_en test_mode} {
 # room for upsizing in place later.
 global_placement -timing_driven -density 0.60
 
+# SCAN CHAINS
+source flow/scripts/scan_stitch.tcl
+
 # ELECTRICAL REPAIR
 # repair_design passes over nets that case analysis holds constant, which would leave scan_en
 # and test_mode driving every scan flop and clock gate through one buffer. They are freed for

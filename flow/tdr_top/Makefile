@@ -7,8 +7,10 @@ include $(ROOT)/flow/common.mk
 VIEWS := $(OUT)/slice
 
 # SLICE DATABASE
-# The furthest stage of the slice that has an outline, from its floorplan on.
-SLICE_ODB ?= $(lastword $(sort $(wildcard $(ROOT)/build/flow/tdr_slice/[3-9]_*.odb)))
+# The placed slice, whose view has no clock latency. A view of the slice after its tree
+# carries the slice's insertion in every arc, which the top can only use once its own tree
+# is built against it.
+SLICE_ODB ?= $(ROOT)/build/flow/tdr_slice/5_place.odb
 SLICE_SDC := $(ROOT)/constraints/tdr_slice.func.sdc
 SCAN_SWAP := $(ROOT)/flow/scripts/scan_swap.tcl
 
@@ -55,7 +57,7 @@ $(OUT)/3_pdn.odb: $(OUT)/pdn.sum
 
 $(OUT)/place.sum: FORCE $(OUT)/3_pdn.odb
 	@test -f $(SCAN_SWAP) || { echo "place: the shared scan swap $(SCAN_SWAP) is missing"; exit 1; }
-	$(call stamp,$(OUT)/3_pdn.odb $(VIEWS)/tdr_slice_slow.lib $(SDC_FILE) $(SCAN_SWAP) $(FLOW_DIR)/place.tcl)
+	$(call stamp,$(OUT)/3_pdn.odb $(VIEWS)/tdr_slice_slow.lib $(SDC_FILE) $(SCAN_SWAP) $(ROOT)/flow/scripts/scan_stitch.tcl $(FLOW_DIR)/place.tcl)
 
 $(OUT)/4_place.odb: $(OUT)/place.sum
 	$(OPENROAD) $(FLOW_DIR)/place.tcl 2>&1 | tee $(LOGS)/4_place.log

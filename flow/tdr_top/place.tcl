@@ -56,6 +56,38 @@ foreach bterm [$block getBTerms] {
     -buffer_name ${base}_port_buffer -net_name ${base}_buffered
 }
 
+# SCAN CHAINS
+# The top's own flops join chains 0 to 2 between slice 7 and the scan_out ports.
+source flow/scripts/scan_stitch.tcl
+
+# SCAN OUTPUT GATES
+# Chain 3 runs from slice 7, at the east end, straight to its port at the west end, about
+# 700 um, which no egress cycle covers. Each scan_out is ANDed with scan_en beside its port,
+# so in the functional mode the ports are constant and carry no path.
+set and_master [[ord::get_db] findMaster AND2x2_ASAP7_75t_L]
+set enable_net [[$block findBTerm scan_en] getNet]
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if {![regexp {^scan_out\[(\d+)\]$} $name -> chain]} {
+    continue
+  }
+  set port_net [$bterm getNet]
+  set chain_net [odb::dbNet_create $block scan_out_${chain}_chain]
+  foreach iterm [$port_net getITerms] {
+    set inst [$iterm getInst]
+    set pin [[$iterm getMTerm] getName]
+    $iterm disconnect
+    [$inst findITerm $pin] connect $chain_net
+  }
+  set gate [odb::dbInst_create $block $and_master scan_out_${chain}_gate]
+  [$gate findITerm A] connect $chain_net
+  [$gate findITerm B] connect $enable_net
+  [$gate findITerm Y] connect $port_net
+  set box [$bterm getBBox]
+  $gate setLocation [$box xMax] [$box yMin]
+  $gate setPlacementStatus PLACED
+}
+
 # REPAIR
 # The functional constraints hold scan_en and test_mode constant, and repair_design skips a
 # constant net, so their trees to every scan flop and clock gate would stay unbuffered. The

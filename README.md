@@ -40,8 +40,9 @@ levels, and the floorplan rule check with its fault case. It takes about 45
 minutes on 15 cores.
 
 Other targets: `make model` runs the Murphi protocol models (needs Debian's
-`rumur`), `make place-top` places the top, `make coverage` runs the coverage
-check.
+`rumur`), `make place-top` places the top, `make scan-check` shifts a pattern
+through every scan chain of the placed slice (about four minutes), and
+`make coverage` runs the coverage check.
 
 Tools the project needs, all on the machine: `signoff` (the sign-off command,
 whose verdict is the project's sign-off), OpenROAD and OpenROAD-flow-scripts in
@@ -65,8 +66,8 @@ models.
 
 ## Open
 
-- Clock trees, routing, GDS, scan stitching and the full sign-off run of both
-  levels.
+- Clock tree of the top, routing, GDS and the full sign-off run of both
+  levels. The slice has a trial clock tree stage (runs/slice_trial_cts.rst).
 - The slice is 1.6 times the planned size (34,475 cells), so the die is about
   735 x 324 um instead of 540 x 320 um, and the longer clock path threatens the
   595 ps insertion limit (doc/design_review.rst, item 12).
