@@ -79,3 +79,23 @@ is built. Area is standard cells plus macros.
      - not routed
      - 11,825
      - `Slice trial clock tree <slice_trial_cts.rst>`_
+   * - 7
+     - slice
+     - placement, scan chains stitched
+     - 0 (worst +75.5)
+     - 0
+     - -4.2 (scan hops, before hold repair)
+     - not routed
+     - not routed
+     - 10,926
+     - `Scan chains by location <scan_stitch.rst>`_
+   * - 8
+     - top
+     - placement, scan chains stitched, scan_out gated
+     - 0 (worst +148.5)
+     - 0
+     - +10.5
+     - not routed
+     - not routed
+     - 3,351 (top cells)
+     - `Scan chains by location <scan_stitch.rst>`_
