@@ -9,10 +9,12 @@ TOP_OUT := build/flow/tdr_top
 OPENROAD := openroad -exit -no_init -threads 4
 
 .PHONY: check model-tests designs bench mutants coverage place-slice place-top early \
-        floorplan-check floorplan-check-fault scan-check model clean
+        floorplan-check floorplan-check-fault top-check top-check-fault scan-check four-state \
+        four-state-fault model clean
 
 # CI
-check: model-tests designs bench mutants place-slice early floorplan-check floorplan-check-fault
+check: model-tests designs four-state four-state-fault bench mutants place-slice early floorplan-check \
+       floorplan-check-fault
 
 model-tests:
 	python3 -m pytest -q tests/model
@@ -63,11 +65,32 @@ floorplan-check-fault: place-slice
 	  echo "floorplan check passed a turned staging SRAM"; exit 1; \
 	fi
 
+top-check: place-top
+	TOP_ODB=$(TOP_OUT)/4_place.odb $(OPENROAD) scripts/check_top.tcl
+
+# The check must refuse a top whose slice 2 has lost its mirror.
+top-check-fault: place-top
+	mkdir -p build/top_check
+	TOP_ODB=$(TOP_OUT)/4_place.odb FAULT_ODB=build/top_check/fault.odb $(OPENROAD) tests/top_fault.tcl
+	if TOP_ODB=build/top_check/fault.odb $(OPENROAD) scripts/check_top.tcl; then \
+	  echo "top check passed an unmirrored upper slice"; exit 1; \
+	fi
+
 # SCAN SHIFT
 # A shift through every chain of the placed slice; about four minutes, so outside CI.
 scan-check: place-slice
 	NETLIST_ODB=$(SLICE_OUT)/5_place.odb NETLIST_V=$(SLICE_OUT)/5_place.v $(OPENROAD) scripts/write_netlist.tcl
 	python3 tests/scan_shift.py $(SLICE_OUT)/5_place.v --top tdr_slice --work build/scan_check
+
+# FOUR-STATE RESET
+four-state:
+	python3 tests/four_state.py --work build/four_state
+
+# The check must refuse a copy of the RTL whose egress side misses the core reset.
+four-state-fault:
+	if python3 tests/four_state.py --fault --work build/four_state/fault; then \
+	  echo "four-state check passed an egress side without reset"; exit 1; \
+	fi
 
 clean:
 	rm -rf build/flow build/signoff

@@ -233,7 +233,7 @@ module tdr_alloc (
       in_list      <= step_end ? next_load : (in_list | (this_valid & this_candidate));
       decode_valid <= decode_load;
       grant_total  <= step_end ? 4'd0 : grant_total + 4'(granted);
-      dest_set     <= step_end ? 8'd0 : (dest_set | ({7'd0, granted} << decode_dest));
+      dest_set     <= step_end ? 8'd0 : (dest_set | (granted ? (8'd1 << decode_dest) : 8'd0));
       live_add     <= granted & ~dest_set[decode_dest];
       for (int s = 0; s < 8; s++) begin
         if (step_end && walk_hot[s] && !decode_last) begin

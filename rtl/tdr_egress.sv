@@ -445,8 +445,16 @@ module tdr_egress #(
 
   always_ff @(posedge clk_out) begin
     eg_data   <= load_flit;
-    eg_last   <= flit_index == 6'd32;
     entry_end <= (flit_index == 6'd0) | load_high;
+  end
+
+  // eg_last is a control output, so it is known from reset on
+  always_ff @(posedge clk_egress) begin
+    if (rst_core_eg) begin
+      eg_last <= 1'b0;
+    end else if (load) begin
+      eg_last <= flit_index == 6'd32;
+    end
   end
 
   // ASSERTIONS
