@@ -29,19 +29,22 @@ are still to come.
 | slice utilization | 53% at RTL freeze | 53.3% at floorplan, 54% placed | runs/slice_trial_placement.rst |
 | channels between slices | at most 12 um | 11.97 um | runs/top_trial_placement.rst |
 | scan shift through every chain | all chains shift | 4 of 4 slice chains pass (3,428, 3,428, 3,427, 182 flops) | `make scan-check`, runs/scan_stitch.rst |
+| four-state run of tdr_top after reset | no control output unknown | PASS, 264 of 264 flits | `make four-state` |
+| top floorplan rules (rows, MX upper row, channels, ports over slices) | all hold | all hold | `make top-check` |
 | SLVT share | at most 25% of cells | 0% slice, 11.0% top (placed) | runs/ |
 | setup and hold with extracted parasitics, clock insertion (595 ps), skew (100 ps), IR drop (1.0% slice, 2.0% top), DRC, LVS | sign-off | not run yet | |
 
 ## Using it
 
 The test command is `make check` (what `.ci/run` runs). It runs the reference
-model's tests, the design files, the bench at both levels and the mutants
-through `signoff`, the slice flow through placement, `signoff --early` on both
-levels, and the floorplan rule check with its fault case. It takes about 45
-minutes on 15 cores.
+model's tests, the design files, the four-state reset run and its fault case,
+the bench at both levels and the mutants through `signoff`, the slice flow
+through placement, `signoff --early` on both levels, and the floorplan rule
+check with its fault case. It takes about 35 minutes on 15 cores.
 
 Other targets: `make model` runs the Murphi protocol models (needs Debian's
-`rumur`), `make place-top` places the top, `make scan-check` shifts a pattern
+`rumur`), `make place-top` places the top and `make top-check` holds it to the
+floorplan rules, `make scan-check` shifts a pattern
 through every scan chain of the placed slice (about four minutes), and
 `make coverage` runs the coverage check.
 
