@@ -99,3 +99,23 @@ is built. Area is standard cells plus macros.
      - not routed
      - 3,351 (top cells)
      - `Scan chains by location <scan_stitch.rst>`_
+   * - 9
+     - slice
+     - placement, ``eg_last`` reset (34,494 cells)
+     - 0 (worst +73.1)
+     - 0
+     - -3.3 (scan hops, before hold repair)
+     - not routed
+     - not routed
+     - 10,936
+     - `Scan chains by location <scan_stitch.rst>`_
+   * - 10
+     - top
+     - placement on run 9's slice (21,980 cells, die 735.2 x 324.1 um)
+     - 0 (worst +132.7)
+     - 0
+     - +10.6
+     - not routed
+     - not routed
+     - 3,371 (top cells)
+     - `Top trial placement <top_trial_placement.rst>`_

@@ -22,16 +22,16 @@ are still to come.
 | function, bench runs | all pass | 12 of 12 pass at both levels | `make bench` |
 | throughput, workload | at most 32 cycles per token | 30.978 | `make bench` (`bench_cycles_per_token`) |
 | mutants | 26 of 30, 14 of 20 in control | pass | `make mutants` |
-| slice cells | about 22,000 (ceiling 44,000) | 34,475 at `CAND_DEPTH` 10 | slice synthesis, runs/slice_first_synthesis.rst |
-| top cells | about 18,000 (ceiling 36,000) | 21,746 plus 8 slices | top synthesis, runs/top_trial_placement.rst |
-| slice setup at SS, placed | within about 5% of 1176 ps | +75.5 ps, no violation (ideal clock) | runs/runs.rst, run 7 |
-| top setup at SS, placed | within about 5% of 1176 ps | +148.5 ps, no violation (ideal clock) | runs/runs.rst, run 8 |
-| slice utilization | 53% at RTL freeze | 53.3% at floorplan, 54% placed | runs/slice_trial_placement.rst |
-| channels between slices | at most 12 um | 11.97 um | runs/top_trial_placement.rst |
+| slice cells | about 22,000 (ceiling 44,000) | 34,494 at `CAND_DEPTH` 10 | slice synthesis, runs/slice_first_synthesis.rst |
+| top cells | about 18,000 (ceiling 36,000) | 21,980 plus 8 slices | top synthesis, runs/top_trial_placement.rst |
+| slice setup at SS, placed | within about 5% of 1176 ps | +73.1 ps, no violation (ideal clock) | runs/runs.rst, run 9 |
+| top setup at SS, placed | within about 5% of 1176 ps | +132.7 ps, no violation (ideal clock) | runs/runs.rst, run 10 |
+| slice utilization | 53% at RTL freeze | 53.3% at floorplan, 54% placed | runs/runs.rst, run 9 |
+| channels between slices | at most 12 um | 11.96 um | runs/runs.rst, run 10 |
 | scan shift through every chain | all chains shift | 4 of 4 slice chains pass (3,428, 3,428, 3,427, 182 flops) | `make scan-check`, runs/scan_stitch.rst |
 | four-state run of tdr_top after reset | no control output unknown | PASS, 264 of 264 flits | `make four-state` |
 | top floorplan rules (rows, MX upper row, channels, ports over slices) | all hold | all hold | `make top-check` |
-| SLVT share | at most 25% of cells | 0% slice, 11.0% top (placed) | runs/ |
+| SLVT share | at most 25% of cells | 0% slice, 9.5% top (placed) | runs/runs.rst, runs 9 and 10 |
 | setup and hold with extracted parasitics, clock insertion (595 ps), skew (100 ps), IR drop (1.0% slice, 2.0% top), DRC, LVS | sign-off | not run yet | |
 
 ## Using it
