@@ -471,7 +471,8 @@ The slice is drawn in its own coordinates with its outer edge to the south. Its
 size follows from 53% utilization, counted as standard cells plus macros over
 the core area. The plan estimated 23,000 cells at 0.14 um² each, which gave a
 core of 123 x 120 um. The first synthesis (see the run records) gave 34,475
-cells at ``CAND_DEPTH`` 10, of which 10,465 are flops, so we size the core from
+cells at ``CAND_DEPTH`` 10 (34,494 on the current RTL), of which 10,465 are
+flops, so we size the core from
 the synthesized netlist instead:
 
 * Macro area is 4,574.6 um² (see Memories).
@@ -577,9 +578,9 @@ the same pin order to the crossbar. Slice columns are 0 to 3 west to east in
 the upper row and 4 to 7 in the lower row, and ``slice_id`` is tied to match.
 
 The die width is the clock strip, four slices and three channels:
-9.98 + 4 x 172.21 + 3 x 11.97 = 734.7 um. The die height is two slice rows,
+9.98 + 4 x 172.31 + 3 x 11.96 = 735.2 um. The die height is two slice rows,
 the spine and a 5 um margin at the north and south edges for the data ports:
-2 x 122.04 + 70 + 2 x 5 = 324.1 um. The channels are 11.97 um, on the M5 pitch
+2 x 122.04 + 70 + 2 x 5 = 324.1 um. The channels are 11.96 um, on the M5 pitch
 and within the 12 um that the requirement allows, and hold no logic. The plan
 estimated 538 x 320 um from a slice of 123 um. The die joins the limits at RTL
 freeze.
