@@ -173,3 +173,26 @@ Not run: routing and extraction, the shift mode, clock-pin slew at the typical
 corner, ``signoff run --early`` on this database, and a tree on the top with
 the trunk built by hand. The top's numbers above rest on placement parasitics
 and a slice view written from this unrouted database.
+
+Rerun on the stitched placement
+-------------------------------
+
+With the scan chains stitched after global placement, the stage stops in hold
+repair:
+
+::
+
+    cts: before repair ss setup wns 26.3 tns 0.0 hold wns -70.3 tns -18748.0
+    cts: before repair ff setup wns 209.7 tns 0.0 hold wns -78.1 tns -35517.8
+    [INFO RSZ-0046] Found 9618 endpoints with hold violations.
+    [INFO RSZ-0032] Inserted 7969 hold buffers.
+    [ERROR RSZ-0060] Max buffer count reached.
+
+Almost every new endpoint is a scan input. A chain links neighbouring flops
+from QN to SI with a few microns of wire, and neighbours in placement are often
+on different leaves of the tree, so the hop is shorter than the leaf skew plus
+the hold time. Hold is checked on SI whatever ``scan_en`` holds, and it matters
+in the shift mode at any frequency. The next run will order each chain by
+clock leaf after the tree is built, so that a hop mostly stays on one leaf, and
+only then repair the rest. Until then the clock tree figures above, from the
+placement before stitching, stand.
