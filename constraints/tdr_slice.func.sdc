@@ -43,11 +43,17 @@ set_output_delay {*}$core_clock -max 520 [get_ports ig_ready]
 set_output_delay {*}$core_clock -min 0 [get_ports ig_ready]
 
 # EGRESS
-# 450 ps at the die edge plus 50 ps for the top's port buffer, as for the ingress.
+# The input keeps 450 ps at the die edge plus 50 ps for the top's port buffer, as the ingress.
+# The top has no egress register, so its egress ports count from clk_egress at the die edge,
+# and the top's trunk and this slice's own tree both come out of the output budget there. The
+# outputs carry them here as well: 450 ps at the die edge, 30 ps for the top's port buffer,
+# 120 ps of top trunk beyond the 80 ps that the driving cell already adds at the clock pin, and
+# 230 ps for this slice's mean egress insertion, which the reference pin takes back out. That
+# leaves 135 ps for clock to output and the wire to the pin.
 set egress_out [get_ports {eg_valid eg_data[*] eg_last}]
 set_input_delay {*}$egress_clock -max 500 [get_ports eg_ready]
 set_input_delay {*}$egress_clock -min 0 [get_ports eg_ready]
-set_output_delay {*}$egress_clock -max 500 $egress_out
+set_output_delay {*}$egress_clock -max 830 $egress_out
 set_output_delay {*}$egress_clock -min 0 $egress_out
 
 # SPINE INTERFACES

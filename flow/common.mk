@@ -6,6 +6,11 @@ LOGS := $(OUT)/logs
 THREADS := 4
 OPENROAD := cd $(ROOT) && QT_QPA_PLATFORM=offscreen openroad -no_init -exit -threads $(THREADS)
 
+# Detailed routing runs alone at the end of each level, so it gets most of the machine. The
+# count is fixed because the router's result depends on it.
+ROUTE_THREADS := 12
+ROUTE_OPENROAD := cd $(ROOT) && QT_QPA_PLATFORM=offscreen openroad -no_init -exit -threads $(ROUTE_THREADS)
+
 # ORFS SYNTHESIS
 ORFS_WORK := $(OUT)/orfs
 ORFS_RESULTS := $(ORFS_WORK)/results/asap7/$(DESIGN_NAME)/base

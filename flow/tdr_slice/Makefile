@@ -72,7 +72,7 @@ $(OUT)/route.sum: $(OUT)/7_groute.odb FORCE
 	$(call stamp,$(OUT)/7_groute.odb $(FLOW_DIR)/route.tcl $(ROOT)/flow/scripts/detail_route.tcl)
 
 $(OUT)/7_route.odb: $(OUT)/route.sum
-	$(OPENROAD) $(FLOW_DIR)/route.tcl 2>&1 | tee $(LOGS)/7_route.log
+	$(ROUTE_OPENROAD) $(FLOW_DIR)/route.tcl 2>&1 | tee $(LOGS)/7_route.log
 
 $(OUT)/final.sum: $(OUT)/7_route.odb FORCE
 	$(call stamp,$(OUT)/7_route.odb $(FLOW_DIR)/final.tcl $(ROOT)/flow/scripts/final.tcl $(FLOW_DIR)/corners.tcl \

@@ -116,7 +116,11 @@ set centered_y [snap [expr {$core_y0 + ($core_height - $sram_height) / 2}] $trac
 set bank0_x [snap [expr {$core_x0 + $sram_width + $west_share * $logic_width}] $site_width]
 set east_x [expr {$core_x1 - $sram_width}]
 set descriptor_y [expr {floor(($core_y1 - $descriptor_height) / $track) * $track}]
-set bank1_y [expr {$descriptor_y - $sram_height}]
+
+# Abutted, the descriptor SRAM's lowest M4 pin stands too close to bank 1's top edge for the
+# M4 spacing rule, and the router could not clear it. A gap of 20 M4 tracks separates them.
+set stack_gap [expr {20 * $track}]
+set bank1_y [expr {$descriptor_y - $stack_gap - $sram_height}]
 
 place_macro -macro_name [$staging getName] -location [list $core_x0 $centered_y] -orientation MY -exact
 place_macro -macro_name [$bank0 getName] -location [list $bank0_x $centered_y] -orientation MY -exact

@@ -94,7 +94,7 @@ $(OUT)/route.sum: FORCE $(OUT)/6_groute.odb
 	$(call stamp,$(OUT)/6_groute.odb $(FLOW_DIR)/route.tcl $(ROOT)/flow/scripts/detail_route.tcl)
 
 $(OUT)/6_route.odb: $(OUT)/route.sum
-	$(OPENROAD) $(FLOW_DIR)/route.tcl 2>&1 | tee $(LOGS)/6_route.log
+	$(ROUTE_OPENROAD) $(FLOW_DIR)/route.tcl 2>&1 | tee $(LOGS)/6_route.log
 
 $(OUT)/final.sum: FORCE $(OUT)/6_route.odb
 	$(call stamp,$(OUT)/6_route.odb $(FLOW_DIR)/final.tcl $(ROOT)/flow/scripts/final.tcl $(FLOW_DIR)/corners.tcl \

@@ -252,8 +252,7 @@ set segment [expr {min([llength $core_nets] - 1, int(($rise + abs($register_x - 
 # The egress clock reaches only the slices. Its trunk runs along the row of its port, at the
 # spine's west end.
 set box [[lindex [[$block findBTerm clk_egress] getBPins] 0] getBBox]
-set egress_taps [lindex [build_trunk clk_egress [dict get $slice_pins clk_egress] \
-                           [expr {([$box yMin] + [$box yMax]) / 2}]] 1]
+build_trunk clk_egress [dict get $slice_pins clk_egress] [expr {([$box yMin] + [$box yMax]) / 2}]
 
 # NON-DEFAULT RULE
 # Double width and spacing on every trunk net. The register tap's net is short and left to the
@@ -317,7 +316,10 @@ proc slice_pin {iterm} {
 # two slice pins plus the slice's insertion from the view, the register branch at the mean
 # arrival of the top's registers, both at SS. On each clock the latest branch sets the goal, and
 # every other branch gets a delay chain ahead of its tap to meet it.
-set branches [dict create clk_core [list {*}$core_taps $register_tap] clk_egress $egress_taps]
+# The egress clock's columns are left as the trunk reaches them. The slices' egress domains
+# exchange nothing, and the egress ports count from clk_egress at the die edge, so a delay
+# chain would only spend the output budget.
+set branches [dict create clk_core [list {*}$core_taps $register_tap]]
 
 proc branch_arrivals {} {
   global branches registers insertion register_tap
