@@ -10,7 +10,7 @@ OPENROAD := openroad -exit -no_init -threads 4
 
 .PHONY: check model-tests designs bench mutants coverage place-slice place-top early \
         floorplan-check floorplan-check-fault top-check top-check-fault scan-check four-state \
-        four-state-fault model final-slice final-top signoff floorplan-check-final top-check-final scan-check-final scan-check-top-fault flat-timing flat-timing-fault clean
+        four-state-fault model final-slice final-top signoff floorplan-check-final top-check-final scan-check-final scan-check-top-fault flat-timing flat-timing-fault bumps clean
 
 # CI
 check: model-tests designs four-state four-state-fault bench mutants coverage place-slice early \
@@ -151,6 +151,12 @@ floorplan-check-final: final-slice
 top-check-final: final-top
 	TOP_ODB=$(TOP_OUT)/7_final.odb $(OPENROAD) scripts/check_top.tcl
 
+# BUMPS
+# The top's IR check feeds each rail at bumps on a 50 um grid. The points are taken from the
+# top's power grid and committed, and the sign-off run writes them again first.
+bumps: final-top
+	TOP_ODB=$(TOP_OUT)/3_pdn.odb BUMPS_TOML=signoff/tdr_top.bumps.toml $(OPENROAD) scripts/bump_sources.tcl
+
 # FOUR-STATE RESET
 four-state:
 	python3 tests/four_state.py --work build/four_state
@@ -167,7 +173,7 @@ four-state-fault:
 # part runs, and the target fails at the end if any part failed.
 SIGNOFF_SCRIPTS := four-state scan-check-final floorplan-check-final top-check-final flat-timing
 
-signoff: final-top
+signoff: final-top bumps
 	status=0; \
 	signoff run signoff/tdr_slice.toml || status=1; \
 	signoff run signoff/tdr_top.toml || status=1; \

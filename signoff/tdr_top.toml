@@ -1,4 +1,4 @@
-include = "signoff/tdr_top.limits.toml"
+include = ["signoff/tdr_top.limits.toml", "signoff/tdr_top.bumps.toml"]
 design = "designs/tdr_top.json"
 patience = 4
 
