@@ -56,7 +56,7 @@ $(OUT)/5_place.odb: $(OUT)/place.sum
 
 $(OUT)/cts.sum: $(OUT)/5_place.odb FORCE
 	$(call stamp,$(OUT)/5_place.odb $(FLOW_DIR)/cts.tcl $(FLOW_DIR)/corners.tcl $(FLOW_DIR)/summary.tcl \
-	  $(ROOT)/flow/scripts/scan_stitch.tcl $(SDC_FILE))
+	  $(ROOT)/flow/scripts/scan_stitch.tcl $(ROOT)/flow/scripts/tree_repair.tcl $(SDC_FILE))
 
 $(OUT)/6_cts.odb: $(OUT)/cts.sum
 	$(OPENROAD) $(FLOW_DIR)/cts.tcl 2>&1 | tee $(LOGS)/6_cts.log

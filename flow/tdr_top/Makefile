@@ -74,7 +74,8 @@ SLICE_LATENCY ?= view
 
 $(OUT)/cts.sum: FORCE $(OUT)/4_place.odb
 	$(call stamp,$(OUT)/4_place.odb $(SDC_FILE) $(VIEWS)/tdr_slice_slow.lib $(VIEWS)/tdr_slice_fast.lib $(FLOW_DIR)/cts.tcl \
-	  $(FLOW_DIR)/corners.tcl $(ROOT)/flow/tdr_slice/summary.tcl $(ROOT)/flow/scripts/scan_stitch.tcl)
+	  $(FLOW_DIR)/corners.tcl $(ROOT)/flow/tdr_slice/summary.tcl $(ROOT)/flow/scripts/scan_stitch.tcl \
+	  $(ROOT)/flow/scripts/tree_repair.tcl)
 
 $(OUT)/5_cts.odb: $(OUT)/cts.sum
 	export SLICE_LATENCY=$(SLICE_LATENCY); $(OPENROAD) $(FLOW_DIR)/cts.tcl 2>&1 | tee $(LOGS)/5_cts.log
