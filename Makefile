@@ -63,25 +63,64 @@ floorplan-check: place-slice
 	FLOORPLAN_START=$(SLICE_OUT)/3_floorplan.odb FLOORPLAN_ODB=$(SLICE_OUT)/5_place.odb \
 	  $(OPENROAD) scripts/check_floorplan.tcl
 
-# The check must refuse a slice whose staging SRAM is turned.
+# The check must refuse a slice with a turned staging SRAM, an SLVT share over 25% or a
+# floorplan off its utilization, each on its own rule.
+FLOORPLAN_FAULTS := orientation slvt utilization
+
 floorplan-check-fault: place-slice
-	FLOORPLAN_ODB=$(SLICE_OUT)/5_place.odb FAULT_ODB=$(SLICE_OUT)/fault.odb \
-	  $(OPENROAD) tests/floorplan_fault.tcl
-	if FLOORPLAN_START=$(SLICE_OUT)/3_floorplan.odb FLOORPLAN_ODB=$(SLICE_OUT)/fault.odb \
-	  $(OPENROAD) scripts/check_floorplan.tcl; then \
-	  echo "floorplan check passed a turned staging SRAM"; exit 1; \
-	fi
+	status=0; \
+	for fault in $(FLOORPLAN_FAULTS); do \
+	  case $$fault in \
+	    orientation) rule="staging is MY" ;; \
+	    slvt) rule="SLVT share" ;; \
+	    utilization) rule="floorplan utilization" ;; \
+	  esac; \
+	  start=$(SLICE_OUT)/3_floorplan.odb; \
+	  placed=$(SLICE_OUT)/5_place.odb; \
+	  copy=$(SLICE_OUT)/fault_$$fault.odb; \
+	  log=$(SLICE_OUT)/fault_$$fault.log; \
+	  FAULT=$$fault FLOORPLAN_START=$$start FLOORPLAN_ODB=$$placed FAULT_ODB=$$copy \
+	    $(OPENROAD) tests/floorplan_fault.tcl > $$log 2>&1 || { cat $$log; exit 1; }; \
+	  if [ $$fault = utilization ]; then start=$$copy; else placed=$$copy; fi; \
+	  if FLOORPLAN_START=$$start FLOORPLAN_ODB=$$placed $(OPENROAD) scripts/check_floorplan.tcl >> $$log 2>&1; then \
+	    echo "$$fault: floorplan check passed it"; status=1; \
+	  elif grep -q "^FAIL  $$rule" $$log; then \
+	    sed -n "s/^FAIL  /$$fault: refused by /p" $$log; \
+	  else \
+	    tail -n 20 $$log; echo "$$fault: floorplan check failed without refusing \"$$rule\""; status=1; \
+	  fi; \
+	done; \
+	exit $$status
 
 top-check: place-top
 	TOP_ODB=$(TOP_OUT)/4_place.odb $(OPENROAD) scripts/check_top.tcl
 
-# The check must refuse a top whose slice 2 has lost its mirror.
+# The check must refuse a top with an unmirrored upper slice, a channel over 12 um or an
+# SLVT share over 25%, each on its own rule.
+TOP_FAULTS := mirror channel slvt
+
 top-check-fault: place-top
 	mkdir -p build/top_check
-	TOP_ODB=$(TOP_OUT)/4_place.odb FAULT_ODB=build/top_check/fault.odb $(OPENROAD) tests/top_fault.tcl
-	if TOP_ODB=build/top_check/fault.odb $(OPENROAD) scripts/check_top.tcl; then \
-	  echo "top check passed an unmirrored upper slice"; exit 1; \
-	fi
+	status=0; \
+	for fault in $(TOP_FAULTS); do \
+	  case $$fault in \
+	    mirror) rule="u_slice2 orientation" ;; \
+	    channel) rule="channel between" ;; \
+	    slvt) rule="SLVT share" ;; \
+	  esac; \
+	  copy=build/top_check/fault_$$fault.odb; \
+	  log=build/top_check/fault_$$fault.log; \
+	  FAULT=$$fault TOP_ODB=$(TOP_OUT)/4_place.odb FAULT_ODB=$$copy \
+	    $(OPENROAD) tests/top_fault.tcl > $$log 2>&1 || { cat $$log; exit 1; }; \
+	  if TOP_ODB=$$copy $(OPENROAD) scripts/check_top.tcl >> $$log 2>&1; then \
+	    echo "$$fault: top check passed it"; status=1; \
+	  elif grep -q "^FAIL  $$rule" $$log; then \
+	    sed -n "s/^FAIL  /$$fault: refused by /p" $$log; \
+	  else \
+	    tail -n 20 $$log; echo "$$fault: top check failed without refusing \"$$rule\""; status=1; \
+	  fi; \
+	done; \
+	exit $$status
 
 # SCAN SHIFT
 # A shift through every chain of the placed slice; about four minutes, so outside CI.

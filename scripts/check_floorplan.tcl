@@ -20,12 +20,16 @@ proc rule {ok text} {
   }
 }
 
+# Fillers are left out, so the final database reads the same as the placed one.
 proc utilization {block} {
   set core [$block getCoreArea]
   set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
   set used 0.0
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
+    if {[$master getType] eq "CORE_SPACER" || [string match FILLER* [$master getName]]} {
+      continue
+    }
     set used [expr {$used + [um [$master getWidth]] * [um [$master getHeight]]}]
   }
   return [expr {$used / $core_area}]
@@ -187,6 +191,12 @@ foreach net [$block getNets] {
   }
 }
 rule [expr {$high_wires == 0}] "no supply strap above M6 ($high_wires found)"
+
+# THRESHOLD VOLTAGE MIX
+source scripts/slvt_count.tcl
+set share [expr {$cells ? double($slvt) / $cells : 1.0}]
+rule [expr {$cells > 0 && $share <= 0.25}] \
+  [format "SLVT share %.1f%% of %d slice cells, at most 25%%" [expr {100 * $share}] $cells]
 
 # SCAN
 set plain 0

@@ -127,19 +127,7 @@ if {$clock eq "NULL"} {
 }
 
 # THRESHOLD VOLTAGE MIX
-# Tap cells carry no logic and are left out, which raises the share slightly.
-set cells 0
-set slvt 0
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {[$master isBlock] || [$master getType] eq "CORE_WELLTAP"} {
-    continue
-  }
-  incr cells
-  if {[string match *_SL [$master getName]]} {
-    incr slvt
-  }
-}
+source scripts/slvt_count.tcl
 set share [expr {$cells ? double($slvt) / $cells : 1.0}]
 rule [expr {$cells > 0 && $share <= 0.25}] \
   [format "SLVT share %.1f%% of %d top cells, at most 25%%" [expr {100 * $share}] $cells]
