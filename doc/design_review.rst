@@ -176,8 +176,13 @@ items 12 to 18.
        hardened blocks out, so the egress ports count from the clock at the
        die edge. The slice's egress tree and the top's trunk to it then come
        out of the 450 ps output budget, and ``eg_ready`` needs about 300 ps of
-       hold delay. Open: the egress trunk must stay short and unbalanced, and
-       the remaining gap must be measured on the routed top.
+       hold delay. Fix: the slice's egress outputs are constrained at 830 ps
+       (450 ps at the die edge, 30 ps of top port buffer, 120 ps of top
+       trunk beyond the slice SDC's driving cell, 230 ps of slice egress
+       insertion), so that the slice keeps 135 ps for clock to output and
+       its wire to the pin. The top's egress trunk is no longer balanced, so
+       the near columns see less latency. Open until the routed top is
+       measured.
      - sign-off checks ``sdc``, ``clocks`` and ``slack`` at the top
    * - 14
      - The die width was computed from the 181.3 um slice of ``CAND_DEPTH``

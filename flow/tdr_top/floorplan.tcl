@@ -41,17 +41,23 @@ proc microns {args} {
 }
 
 # DIE AND CORE
-# Rows exist only in the spine and the clock strip, which together form the core. The spine's
-# rows are whole rows between the slice rows, and the strip stops a row short of the die's
-# south and north edges, so that no rail lies on the edge.
+# Rows exist in the spine, the clock strip and the two port margins, which together form the
+# core. The port margins hold the data ports' buffers and any hold delay on the port nets, so
+# that these stay beside their ports instead of in the spine 120 um away. Rows are whole rows
+# clear of the slices, and the core stops a row short of the die's south and north edges, so
+# that no rail lies on the edge.
 set die [microns 0 0 $die_width 0 $die_width $die_height 0 $die_height]
 set rows_bottom [expr {($spine_bottom + $row_height - 1) / $row_height * $row_height}]
 set rows_top [expr {$spine_top / $row_height * $row_height}]
 set strip_bottom $row_height
 set strip_top [expr {$die_height - $row_height}]
-set core [microns 0 $strip_bottom $first_column $strip_bottom $first_column $rows_bottom \
+set lower_margin_top [expr {$port_margin / $row_height * $row_height}]
+set upper_margin_bottom [expr {($die_height - $port_margin + $row_height - 1) / $row_height * $row_height}]
+set core [microns 0 $strip_bottom $die_width $strip_bottom $die_width $lower_margin_top \
+                  $first_column $lower_margin_top $first_column $rows_bottom \
                   $die_width $rows_bottom $die_width $rows_top $first_column $rows_top \
-                  $first_column $strip_top 0 $strip_top]
+                  $first_column $upper_margin_bottom $die_width $upper_margin_bottom \
+                  $die_width $strip_top 0 $strip_top]
 initialize_floorplan -die_area $die -core_area $core -site asap7sc7p5t
 source $platform/openRoad/make_tracks.tcl
 
@@ -83,20 +89,24 @@ foreach inst $slices {
 }
 
 # PLACEMENT BLOCKAGES
-# Each slice row and its port margin is blocked from the clock strip to the east edge, so top
-# cells sit only in the spine and the strip. Row ends and slice edges come from the placed slices.
+# Each slice row is blocked from the clock strip to the east edge, channels included. Slice
+# edges come from the placed slices.
+set lower_bottom $die_height
 set lower_top 0
 set upper_bottom $die_height
+set upper_top 0
 foreach inst $slices {
   set box [$inst getBBox]
   if {[$inst getOrient] eq "MX"} {
     set upper_bottom [expr {min($upper_bottom, [$box yMin])}]
+    set upper_top [expr {max($upper_top, [$box yMax])}]
   } else {
+    set lower_bottom [expr {min($lower_bottom, [$box yMin])}]
     set lower_top [expr {max($lower_top, [$box yMax])}]
   }
 }
-odb::dbBlockage_create $block $first_column 0 $die_width $lower_top
-odb::dbBlockage_create $block $first_column $upper_bottom $die_width $die_height
+odb::dbBlockage_create $block $first_column $lower_bottom $die_width $lower_top
+odb::dbBlockage_create $block $first_column $upper_bottom $die_width $upper_top
 
 # TAPS
 # No row overlaps a slice, so tapcell is given no halo and cuts no row.
@@ -105,7 +115,7 @@ tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_
 
 # DATA PORTS
 # Each igN and egN port sits on the die edge straight over the slice pin it feeds, on the
-# same M5 track. The margin holds no buffer, so the pin is joined by a single M5 wire.
+# same M5 track, with its buffer in the port margin between them.
 set pin_size {0.024 0.192}
 foreach bterm [$block getBTerms] {
   if {![regexp {^(ig|eg)(\d)_(.+)$} [$bterm getName] -> port index field]} {

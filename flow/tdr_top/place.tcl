@@ -38,15 +38,16 @@ remove_buffers
 # GLOBAL PLACEMENT
 global_placement -density 0.6
 
-# CONTROL PORT BUFFERS
-# The resets and test controls run from the spine's west end to all eight slices, and
-# repair_design leaves a net alone while a port drives it. Each gets a buffer beside its port,
-# so that the net behind it can be repeated. The data ports keep their single wire to the slice.
-# insert_buffer is given both names, since it crashes while making up an instance name.
+# INPUT PORT BUFFERS
+# Every input but the clocks gets a buffer beside its port. The resets and test controls run
+# from the spine's west end to all eight slices, and repair_design leaves a net alone while a
+# port drives it, so the buffer lets the net behind it be repeated. The data ports' buffers
+# stand in the port margin over their slice pins. insert_buffer is given both names, since it
+# crashes while making up an instance name.
 set block [ord::get_db_block]
 foreach bterm [$block getBTerms] {
   set name [$bterm getName]
-  if {[$bterm getIoType] ne "INPUT" || [regexp {^(ig|eg)\d_|^clk_} $name]} {
+  if {[$bterm getIoType] ne "INPUT" || [regexp {^clk_} $name]} {
     continue
   }
   set box [$bterm getBBox]
@@ -54,6 +55,31 @@ foreach bterm [$block getBTerms] {
   regsub -all {\W} $name _ base
   insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [[$bterm getNet] getName] -location $location \
     -buffer_name ${base}_port_buffer -net_name ${base}_buffered
+}
+
+# DATA OUTPUT BUFFERS
+# Each slice output that leaves the die drives its port through a buffer in the port margin.
+set buffer_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if {[$bterm getIoType] ne "OUTPUT" || ![regexp {^(ig|eg)\d_} $name]} {
+    continue
+  }
+  regsub -all {\W} $name _ base
+  set port_net [$bterm getNet]
+  set slice_net [odb::dbNet_create $block ${base}_unbuffered]
+  foreach iterm [$port_net getITerms] {
+    set inst [$iterm getInst]
+    set pin [[$iterm getMTerm] getName]
+    $iterm disconnect
+    [$inst findITerm $pin] connect $slice_net
+  }
+  set buffer [odb::dbInst_create $block $buffer_master ${base}_port_buffer]
+  [$buffer findITerm A] connect $slice_net
+  [$buffer findITerm Y] connect $port_net
+  set box [$bterm getBBox]
+  $buffer setLocation [$box xMin] [$box yMin]
+  $buffer setPlacementStatus PLACED
 }
 
 # SCAN CHAINS
@@ -96,6 +122,8 @@ foreach bterm [$block getBTerms] {
   $gate setLocation [$box xMax] [$box yMin]
   $gate setPlacementStatus PLACED
 }
+
+global_connect
 
 # REPAIR
 # The functional constraints hold scan_en and test_mode constant, and repair_design skips a
