@@ -159,3 +159,13 @@ is built. Area is standard cells plus macros.
      - not routed
      - 
      - `Top clock tree, first trial <top_cts_trial.rst>`_
+   * - 15
+     - slice
+     - GDS (placement to final, extracted)
+     - -17.9 (``eg_valid``)
+     - -17.9
+     - +22.7 (FF +0.5)
+     - 0
+     - 0
+     - 11,747
+     - `Slice to GDS <slice_route_second.rst>`_

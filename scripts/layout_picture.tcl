@@ -1,5 +1,3 @@
-# Writes a small layout picture of a database for the README and run records.
-# Usage: openroad -exit -no_init scripts/layout_picture.tcl, with PICTURE_ODB and PICTURE_PNG set.
 read_db $env(PICTURE_ODB)
 
 # Cell density shows the logic columns and the spine; supply wires and cell outlines would

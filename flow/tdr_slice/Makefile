@@ -80,7 +80,7 @@ $(OUT)/final.sum: $(OUT)/7_route.odb FORCE
 
 $(OUT)/8_final.odb: $(OUT)/final.sum
 	$(OPENROAD) $(FLOW_DIR)/final.tcl 2>&1 | tee $(LOGS)/8_final.log
-	PICTURE_ODB=$(OUT)/8_final.odb PICTURE_PNG=$(OUT)/8_final.png $(OPENROAD) $(ROOT)/scripts/layout_picture.tcl
+	export PICTURE_ODB=$(OUT)/8_final.odb PICTURE_PNG=$(OUT)/8_final.png; $(OPENROAD) $(ROOT)/scripts/layout_picture.tcl
 
 $(OUT)/8_final.gds: $(OUT)/8_final.odb
 	$(call stream,$(OUT)/8_final.def,$@)

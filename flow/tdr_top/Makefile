@@ -103,7 +103,7 @@ $(OUT)/final.sum: FORCE $(OUT)/6_route.odb
 
 $(OUT)/7_final.odb: $(OUT)/final.sum
 	$(OPENROAD) $(FLOW_DIR)/final.tcl 2>&1 | tee $(LOGS)/7_final.log
-	PICTURE_ODB=$(OUT)/7_final.odb PICTURE_PNG=$(OUT)/7_final.png $(OPENROAD) $(ROOT)/scripts/layout_picture.tcl
+	export PICTURE_ODB=$(OUT)/7_final.odb PICTURE_PNG=$(OUT)/7_final.png; $(OPENROAD) $(ROOT)/scripts/layout_picture.tcl
 
 $(OUT)/7_final.gds: $(OUT)/7_final.odb
 	$(call stream,$(OUT)/7_final.def,$@,$(VIEWS)/tdr_slice.lef,$(SLICE_GDS))

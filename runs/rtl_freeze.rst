@@ -1,0 +1,47 @@
+RTL freeze
+==========
+
+The RTL is frozen as of commit 5dacc97 (the last commit that touched ``rtl/``).
+From here on an RTL change needs a reason from a report, a review row or a
+failing test, and its record names that reason. Coverage runs in CI from this
+point (``make coverage``, part of ``make check``).
+
+Outline
+-------
+
+The slice outline is set from the synthesized netlist for 53% utilization,
+counted as standard cells plus macros over the core, by the floorplan stage
+(``flow/tdr_slice/floorplan.tcl``). The top's die follows from the slice, the
+channels, the clock strip and the spine (``flow/tdr_top/floorplan.tcl``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - die (um)
+     - core (um)
+     - basis
+   * - ``tdr_slice``
+     - 172.314 x 122.040
+     - 170.154 x 119.880
+     - 34,490 cells, 6,233.4 um² of cells and 4,574.6 um² of SRAM, 53.0%
+   * - ``tdr_top``
+     - 735.156 x 324.080
+     - 735.156 x 323.460
+     - slice above, channels 11.958 um, clock strip 9.984 um, spine 70.0 um
+
+The figures come from the floorplan logs of slice run 15 and top run 10
+(`Runs <runs.rst>`_). The slice core is 1.4
+times the plan's estimate of 123 x 120 um, because the slice synthesized to
+34,475 cells instead of about 22,000 (`Slice size at first synthesis
+<slice_first_synthesis.rst>`_).
+
+What freeze leaves open
+-----------------------
+
+- The top's egress ports miss their output budget on the trial tree (`Top
+  clock tree trial <top_cts_trial.rst>`_). The fix under way is in the
+  constraints and the clock trees, not in the RTL.
+- Two of eight workload seeds exceed 32 cycles per token (README). The
+  sign-off seed gives 30.978.
+- Five mutants survive (`Mutants at the top level <mutants_first.rst>`_).
