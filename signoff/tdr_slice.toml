@@ -14,6 +14,15 @@ sdc = ["constraints/tdr_slice.func.sdc"]
 name = "shift"
 sdc = ["constraints/tdr_slice.shift.sdc"]
 
+# SCAN
+# The scan flops are swapped in and the chains stitched after synthesis, so the synthesized
+# netlist has the scan ports with their outputs tied low and no chain.
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are added after synthesis"
+
 # MACROS
 [[macro]]
 name = "fakeram_256x128"
