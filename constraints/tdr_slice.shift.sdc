@@ -62,6 +62,11 @@ set_input_delay {*}$core_clock -min 0 $resets
 set_input_delay {*}$egress_clock -max 4000 -add_delay $resets
 set_input_delay {*}$egress_clock -min 0 -add_delay $resets
 
+# The first stage of each reset synchronizer takes the port on D. In shift, scan_en selects SI
+# at every scan flop, so D is never captured and its hold is not checked there.
+set_false_path -hold -from $resets -to [get_pins {u_reset_core.stage1*/D u_reset_core_eg.stage1*/D
+                                                  u_reset_egress.stage1*/D}]
+
 # SLICE POSITION
 # slice_id is tied at the top and never changes, so a bound of one core period without a hold
 # check is enough.

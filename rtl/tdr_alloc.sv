@@ -410,7 +410,9 @@ module tdr_alloc (
   assign live_busy = (live[batch + 2'd1] != 10'd0);
 
   // CHECKS
-  logic checks_armed;                       // checks start at the first reset
+  // Cleared at power-up in simulation, so that registers that start at random before the
+  // first reset trip no check. It has no load, so synthesis drops it.
+  logic checks_armed = 1'b0;
 
   always_ff @(posedge clk) begin
     if (rst) begin

@@ -70,3 +70,34 @@ output_ns = [0.0, 4.0]
 name = ["*"]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4.0
+
+# CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_egress.write_gray", "u_egress.read_gray", "u_egress.read_ptr[4]", "u_egress.eg_restart_req", "u_egress.core_restart_ack"]
+reason = "egress FIFO Gray pointers and the restart handshake, each through a two-flop synchronizer; the top bit of the read pointer and of its Gray code are one register after synthesis"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_egress.g_fifo[*].entry"]
+to = ["u_egress.eg_data"]
+reason = "FIFO entries written on clk_core are read only after the write pointer has crossed"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n"]
+to = ["u_reset_core.stage1", "u_reset_core_eg.stage1"]
+modes = ["func"]
+reason = "core reset port into its synchronizers, one per clock domain"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_egress_n"]
+to = ["u_reset_egress.stage1"]
+modes = ["func"]
+reason = "egress reset port into its synchronizer"
+
+[[crossing]]
+scheme = "static"
+from = ["slice_id"]
+reason = "tied to the slice's number at the top and never changes"
