@@ -1,10 +1,13 @@
 RTL freeze
 ==========
 
-The RTL is frozen as of commit 5dacc97 (the last commit that touched ``rtl/``).
-From here on an RTL change needs a reason from a report, a review row or a
-failing test, and its record names that reason. Coverage runs in CI from this
-point (``make coverage``, part of ``make check``).
+The RTL is frozen as of commit c585b4d. Its last change came from the slice's
+first full sign-off run, whose gate-level simulation tripped an assertion
+before the first reset: the registers that arm the RTL checks now start
+cleared in simulation. They have no load, so the synthesized netlists do not
+change. From here on an RTL change needs a reason from a report, a review row
+or a failing test, and its record names that reason. Coverage runs in CI
+(``make coverage``, part of ``make check``).
 
 Outline
 -------
