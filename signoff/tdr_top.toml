@@ -38,3 +38,11 @@ name = "tdr_slice"
 lef = "build/flow/tdr_top/slice/tdr_slice.lef"
 gds = "build/flow/tdr_slice/8_final.gds"
 lib = { slow = "build/flow/tdr_top/slice/tdr_slice_slow.lib", fast = "build/flow/tdr_top/slice/tdr_slice_fast.lib", typical = "build/flow/tdr_top/slice/tdr_slice_typical.lib" }
+
+# CROSSINGS
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n"]
+to = ["u_reset_sync.stage1"]
+modes = ["func"]
+reason = "core reset port into the top's synchronizer; the slices synchronize both resets inside"
