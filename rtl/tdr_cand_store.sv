@@ -54,6 +54,17 @@ module tdr_cand_store #(
   output logic [7:0]                release_mask
 );
 
+  // CHECK ARMING
+  // Cleared at power-up in simulation, so that registers that start at random before the
+  // first reset trip no check. They have no load, so synthesis drops them.
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   localparam logic [1:0] ENTRY_CANDIDATES = 2'd0;
   localparam int         QUEUE = 4;
 
@@ -403,12 +414,12 @@ module tdr_cand_store #(
   always_ff @(posedge clk) begin
     first_beat_due <= ~rst & list_done & head_is_list & (head_slot == list_slot) & (beat_index == 4'd0) & cq_advance;
     first_beat_expert <= list_expert[6:0];
-    if (!rst && first_beat_due)
+    if (checks_armed && !rst && first_beat_due)
       assert (cq_valid && cq_kind == ENTRY_CANDIDATES && cq_data[6:0] == first_beat_expert);
   end
 
   always_ff @(posedge clk) begin
-    if (!rst) begin
+    if (checks_armed && !rst) begin
       assert (!commit || !busy[commit_slot]);
       assert (!grant_valid || busy[grant_slot]);
       assert (!list_done || busy[list_slot]);

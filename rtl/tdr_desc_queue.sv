@@ -33,6 +33,17 @@ module tdr_desc_queue (
   input  logic [6:0]   release_entry
 );
 
+  // CHECK ARMING
+  // Cleared at power-up in simulation, so that registers that start at random before the
+  // first reset trip no check. They have no load, so synthesis drops them.
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk_core) begin
+    if (rst) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // XD SIDEBAND REGISTERS
   logic        xd_valid_q;
   logic [36:0] xd_side_q;
@@ -227,7 +238,7 @@ module tdr_desc_queue (
 
   // ASSERTIONS
   always @(posedge clk_core) begin
-    if (!rst) begin
+    if (checks_armed && !rst) begin
       if (append_valid)
         assert (entry_free != '0)
           else $error("descriptor queue: append with no free entry");

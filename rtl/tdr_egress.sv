@@ -43,6 +43,24 @@ module tdr_egress #(
   output logic         eg_last
 );
 
+  // CHECK ARMING
+  // Cleared at power-up in simulation, so that registers that start at random before the
+  // first reset trip no check. They have no load, so synthesis drops them.
+  logic checks_armed = 1'b0;
+  logic checks_armed_eg = 1'b0;
+
+  always_ff @(posedge clk_core) begin
+    if (rst) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk_egress) begin
+    if (rst_core_eg) begin
+      checks_armed_eg <= 1'b1;
+    end
+  end
+
   localparam int FIFO_DEPTH     = 1 << FIFO_ADDR_WIDTH;
   localparam int PACKET_ENTRIES = 17;                // descriptor entry and 16 pair entries
   localparam int OPEN_DEPTH     = 4;
@@ -459,7 +477,7 @@ module tdr_egress #(
 
   // ASSERTIONS
   always @(posedge clk_core) begin
-    if (!rst) begin
+    if (checks_armed && !rst) begin
       if (fifo_write)
         assert (fifo_used < pointer_t'(FIFO_DEPTH))
           else $error("egress: FIFO overflow");
@@ -476,7 +494,7 @@ module tdr_egress #(
   end
 
   always @(posedge clk_egress) begin
-    if (!rst_core_eg && !stop_next && load)
+    if (checks_armed_eg && !rst_core_eg && !stop_next && load)
       assert (write_sync_ptr - load_ptr <= pointer_t'(FIFO_DEPTH))
         else $error("egress: read of an unwritten entry");
   end

@@ -23,6 +23,17 @@ module tdr_staging (
   output logic [127:0] rd_data
 );
 
+  // CHECK ARMING
+  // Cleared at power-up in simulation, so that registers that start at random before the
+  // first reset trip no check. They have no load, so synthesis drops them.
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // FREE LIST
   logic [7:0] free_q;
   logic [7:0] take_mask;
@@ -64,7 +75,7 @@ module tdr_staging (
 
   // CHECKS
   always_ff @(posedge clk) begin
-    if (!rst) begin
+    if (checks_armed && !rst) begin
       assert (!slot_take || slot_avail);
       assert ((release_mask & free_q) == 8'd0);
       assert ((release_mask & take_mask) == 8'd0);

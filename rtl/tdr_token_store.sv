@@ -25,6 +25,17 @@ module tdr_token_store (
   output logic [1:0]   xd_credit_batch
 );
 
+  // CHECK ARMING
+  // Cleared at power-up in simulation, so that registers that start at random before the
+  // first reset trip no check. They have no load, so synthesis drops them.
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk_core) begin
+    if (rst) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // XD INPUT REGISTERS
   logic         xd_valid_q;
   logic         xd_last_q;
@@ -179,7 +190,7 @@ module tdr_token_store (
   assign filling = flit_index != 5'd0;
 
   always @(posedge clk_core) begin
-    if (!rst) begin
+    if (checks_armed && !rst) begin
       if (transfer_first)
         assert (slot_free != '0)
           else $error("token store: transfer arrived with no free slot");

@@ -18,6 +18,17 @@ module tdr_topk #(
   output logic [CAND_DEPTH*16-1:0]   list_score
 );
 
+  // CHECK ARMING
+  // Cleared at power-up in simulation, so that registers that start at random before the
+  // first reset trip no check. They have no load, so synthesis drops them.
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   localparam int GROUP = 4;
 
   // Numbers map to an unsigned key that orders like the value. Negative zero
@@ -261,7 +272,7 @@ module tdr_topk #(
     assign sources = {take_old[p], take_new[p]};
 
     always_ff @(posedge clk) begin
-      if (!rst && group_valid)
+      if (checks_armed && !rst && group_valid)
         assert (sources != 0 && (sources & (sources - 1)) == 0);
     end
   end

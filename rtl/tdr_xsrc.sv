@@ -36,6 +36,17 @@ module tdr_xsrc #(
   input  logic [127:0]           rd_data
 );
 
+  // CHECK ARMING
+  // Cleared at power-up in simulation, so that registers that start at random before the
+  // first reset trip no check. They have no load, so synthesis drops them.
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   localparam logic [1:0] SIDE_HEADER = 2'd1;
   localparam logic [1:0] SIDE_DESC   = 2'd2;
 
@@ -236,7 +247,7 @@ module tdr_xsrc #(
 
   // CHECKS
   always_ff @(posedge clk) begin
-    if (!rst) begin
+    if (checks_armed && !rst) begin
       assert (!grant_valid || !reading);
       assert (!grant_valid || (grant_mask != 8'd0 && (grant_mask & ~xs_req) == 8'd0));
     end
