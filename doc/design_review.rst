@@ -159,8 +159,11 @@ items 12 to 18.
        845 um trunk estimate gave 464 ps on M5 and 289 ps on M7 at double
        width, so the total was 661 to 836 ps against 595 ps. With SLVT tree
        buffers and SLVT clock gates the slice now reads 232 to 295 ps at SS
-       (mean 275 ps), and a hand-built top trunk is being written. Nothing is
-       routed yet, so the total is not measured.
+       (mean 275 ps). On the routed slice (232 to 298 ps inside) the top's
+       hand-built trunk, balanced to the slice's latest register, gives
+       591.0 ps at SS, with placement parasitics at the top. Skew is then
+       119.2 ps at SS against 100 ps, because the slice's own spread of
+       66 ps adds to the top's. Open until flat timing on the routed top.
      - run records *Slice clock tree with chains by leaf* and *Slice trial
        clock tree*; the flat timing script (not yet run on routed data)
    * - 13

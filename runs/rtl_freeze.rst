@@ -1,12 +1,15 @@
 RTL freeze
 ==========
 
-The RTL is frozen as of commit c585b4d. Its last change came from the slice's
-first full sign-off run, whose gate-level simulation tripped an assertion
-before the first reset: the registers that arm the RTL checks now start
-cleared in simulation. They have no load, so the synthesized netlists do not
-change. From here on an RTL change needs a reason from a report, a review row
-or a failing test, and its record names that reason. Coverage runs in CI
+The RTL is frozen as of commit b8a7979. Its last two changes came from the
+first full sign-off runs, whose gate-level simulations tripped RTL checks
+before the first reset: the alloc queue's overflow check at the slice level,
+and the candidate store's first-grant check at the top level, where the slices
+run from their RTL. The registers that arm the checks now start cleared in
+simulation. They have no load, so synthesis drops them: the top's netlist
+synthesized after the change equals the one before it except for source line
+attributes. From here on an RTL change needs a reason from a report, a review
+row or a failing test, and its record names that reason. Coverage runs in CI
 (``make coverage``, part of ``make check``).
 
 Outline

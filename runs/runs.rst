@@ -169,3 +169,13 @@ is built. Area is standard cells plus macros.
      - 0
      - 11,747
      - `Slice to GDS <slice_route_second.rst>`_
+   * - 16
+     - top
+     - global route and repair on the views of run 15
+     - -129.0 (egress outputs)
+     - -38,913
+     - -5.8 (FF -89.9, ``eg_ready``)
+     - 0
+     - not routed
+     - 
+     - `Top on the routed slice <top_route.rst>`_

@@ -1,0 +1,96 @@
+Top on the routed slice
+=======================
+
+``make final-top THREADS=8`` on the views of the routed slice (run 15),
+written one corner a session from the slice's SPEF. It is run 16 in `Runs
+<runs.rst>`_. Two trial runs on views from the unrouted slice came first, and
+what they showed changed the floorplan, the placement and the egress trunk
+before this run.
+
+Trials
+------
+
+The first trial reached global route with no overflow after 21 minutes of
+congestion iterations, but read -757 ps of setup at SS. The worst paths were
+the ingress inputs of the far slices. Hold repair had put delay cells on the
+port nets in the spine, 120 um from both the port and the slice pin, because
+the top had rows only in the spine and the clock strip:
+
+::
+
+    ig3_data[119] (in)              46.6 fF  slew 176.7
+    hold5601/Y (HB4xp67_ASAP7_75t_L) 47.3 fF  slew 948.8   +408.2
+    u_slice3/ig_data[119]                                   -433.9 slack
+
+The 5 um port margins at the die's south and north edges now hold rows, and
+every data port gets a BUFx4 beside it there, so hold delay on these nets
+stays between the port and the slice pin. The slice's budgets already leave
+50 ps (ingress) and 30 ps (egress) for that buffer.
+
+The egress trunk is no longer balanced. The slices' egress domains exchange
+nothing, and the top's egress ports count from `clk_egress` at the die edge,
+so a delay chain on the near columns only spent their output budget. The
+near columns now see about 105 ps at the slice pin and the far ones 235 ps.
+
+Clock tree
+----------
+
+From ``5_cts_clock.rpt`` (placement parasitics, slice insertion from the
+views scaled by the 5% late derate):
+
+::
+
+    clk_core over the slices and the top (ps)
+    corner  insertion  limit   skew  limit     slice max - top mean
+    ss          591.0    595  119.2    100        -2.3 to    1.7
+    ff          405.9    595   85.9    100         4.7 to   17.9
+
+    clk_egress at the slice pins, ss: 102.7 to 235.2 (top), 157.3 to 175.0 (view)
+
+    SLVT 3985 of 27861 cells (14.3%, at most 25%)
+    clock buffers 1100: trunks and taps 16, balance chains 10, register tree 1074
+    hold buffers 647
+
+The insertion meets 595 ps by 4 ps. The skew misses at SS because the slices'
+earliest registers (202 ps inside the slice, from the view) sit 119 ps ahead
+of the top's latest. The balance goal is the slice's latest register, so a
+wider spread inside the slice shows up here in full.
+
+Timing before and after the tree stage's repair:
+
+::
+
+    cts: before repair ss setup wns -70.2 tns -9851.4 hold wns -296.6 tns -2256.5
+    cts: before repair ff setup wns 124.7 tns 0.0 hold wns -227.0 tns -5322.0
+    cts: after repair ss setup wns -53.9 tns -4026.0 hold wns 24.4 tns 0.0
+    cts: after repair ff setup wns 132.0 tns 0.0 hold wns -54.3 tns -224.6
+
+Every remaining miss is on the egress ports of the far columns: `eg3_valid`
+and `eg7_valid` outputs at SS, `eg_ready` hold at FF.
+
+Global route
+------------
+
+No overflow. The spine's long wires sit on M4 and M6:
+
+::
+
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    M2             1319284        348167           26.39%             0 /  0 /  0
+    M3             1806171        246908           13.67%             0 /  0 /  0
+    M4             1921039        541786           28.20%             0 /  0 /  0
+    M5             1965970        194164            9.88%             0 /  0 /  0
+    M6             1478814        261585           17.69%             0 /  0 /  0
+    M7             1338926         38875            2.90%             0 /  0 /  0
+
+    route: global route ss setup wns -129.0 tns -39415.3 hold wns -46.2 tns -2585.9
+    route: global route ff setup wns 61.7 tns 0.0 hold wns -119.4 tns -10497.6
+    route: after repair ss setup wns -129.0 tns -38912.5 hold wns -5.8 tns -10.7
+    route: after repair ff setup wns 61.7 tns 0.0 hold wns -89.9 tns -457.4
+
+A separate session on the saved database with global-route parasitics shows
+that every setup miss is an egress output of the far columns (`eg3_valid` at
+-129.0 ps, `eg3_data[14]` at -103.5 ps) and every hold miss but one is
+`eg_ready` (-89.9 ps at `u_slice2`). The one other is a crossbar flit bit at
+-3.1 ps. The worst ``clk_core`` setup path is the allocator's expert decode at
++58.3 ps.

@@ -9,13 +9,16 @@ streams. It is built in ASAP7 for 850 MHz at SS (0.63 V, 100 C) as one hard
 partition, `tdr_slice`, placed eight times, and the top, `tdr_top`, which holds
 the allocator and the crossbar in a spine between two rows of slices.
 
-![Placed top: two rows of four slices around the spine](runs/top_place.png)
+![Placed top: two rows of four slices around the spine, with the port margins at the die edges](runs/top_place.png)
 
-The design is not signed off. Both levels are synthesized at full size and
-placed on their floorplans, and the slice has its clock tree and a global route.
-Its first detailed route converged to one violation in four hours and then
-stopped before writing its database (runs/slice_route.rst), so there is no GDS
-and no full sign-off run yet.
+The design is not signed off. The RTL is frozen (runs/rtl_freeze.rst). The
+slice is routed to GDS with no routing violation (run 15) and has had its first
+full `signoff` run: 21 of 27 checks passed at once, and after the fixes that run
+called for, only two items stay open (signoff/pending): `eg_valid` misses the
+egress budget by 17.3 ps at SS, and the slice's own mutant draw catches 13 of
+20 control mutants. The top has its clock tree and was in global route and
+repair when this was written, so it has no GDS, no full `signoff` run and no
+flat timing yet.
 
 ## Targets and results
 
@@ -23,22 +26,28 @@ and no full sign-off run yet.
 | --- | --- | --- | --- |
 | function, bench runs | all pass | 12 of 12 pass at both levels | `make bench` |
 | throughput, workload | at most 32 cycles per token | 30.978 | `make bench` (`bench_cycles_per_token`) |
-| mutants | 26 of 30, 14 of 20 in control | pass | `make mutants` |
-| slice cells | about 22,000 (ceiling 44,000) | 34,494 at `CAND_DEPTH` 10 | slice synthesis, runs/slice_first_synthesis.rst |
+| gate-level simulation, slice netlists | all runs pass | 24 of 24 (synthesized and final netlists) | slice `signoff --only gatesim` |
+| gate-level simulation, top netlist | all runs pass | 48 of 48 runs on the synthesized netlist; the final netlist not built | top `signoff --only bench,gatesim` |
+| equivalence, slice final netlist to synthesis and RTL | proved | pass | slice `signoff --only equiv,rtl` |
+| mutants, top draw | 26 of 30, 14 of 20 in control | pass (2 of 2 items) | `make mutants` |
+| mutants, slice draw | 26 of 30, 14 of 20 in control | 26 of 30; 13 of 20 in control (open) | slice `signoff` run |
+| slice cells | about 22,000 (ceiling 44,000) | 34,490 at `CAND_DEPTH` 10 | slice synthesis, runs/slice_first_synthesis.rst |
 | top cells | about 18,000 (ceiling 36,000) | 21,980 plus 8 slices | top synthesis, runs/top_trial_placement.rst |
-| slice setup at SS, placed | within about 5% of 1176 ps | +73.1 ps, no violation (ideal clock) | runs/runs.rst, run 9 |
-| slice setup and hold after the tree, SS and FF | no violation | setup +41.0 ps at SS, hold +8.8 ps at FF (placement parasitics) | runs/runs.rst, run 12 |
-| slice at global route | no overflow | no overflow, setup +0.4 ps at SS, hold +10.0 ps at FF | runs/runs.rst, run 13 |
-| clk_core insertion inside the slice | part of 595 ps | 232 to 295 ps at SS, skew 63 ps (placement parasitics) | runs/slice_cts.rst |
-| clk_core insertion, top port to every register | at most 595 ps | about 568 ps at SS in a trial top tree, an estimate on views from the unrouted slice; egress outputs miss by 262 ps there | runs/top_cts_trial.rst |
-| top setup at SS, placed | within about 5% of 1176 ps | +132.7 ps, no violation (ideal clock) | runs/runs.rst, run 10 |
-| slice utilization | 53% at RTL freeze | 53.3% at floorplan, 54% placed | runs/runs.rst, run 9 |
-| channels between slices | at most 12 um | 11.96 um | runs/runs.rst, run 10 |
-| scan shift through every chain | all chains shift | 4 of 4 slice chains pass on the placed slice (3,428, 3,428, 3,427, 182 flops); final netlists not built | `make scan-check`, runs/scan_stitch.rst |
+| slice setup, extracted, SS | no violation | -17.3 ps at `eg_valid` (one endpoint), all else met | slice `signoff`, runs/slice_route_second.rst |
+| slice hold, extracted, SS and FF | no violation | +0.5 ps at FF | slice `signoff` |
+| slice routing and DRC | no violation | 0 router violations, DRC and LVS pass | slice `signoff`, run 15 |
+| slice IR drop | at most 1.0% | 0.37% (29.1 mW) | slice `signoff` |
+| clk_core insertion inside the slice | part of 595 ps | 232 to 298 ps at SS, skew 66 ps (extracted) | runs/slice_route_second.rst |
+| clk_core insertion, top port to every register | at most 595 ps | 591.0 ps at SS after the top's tree, an estimate on the routed slice's views and placement parasitics | top tree stage, runs/top_route.rst |
+| clk_core skew across slices and top | at most 100 ps | 119.2 ps at SS, 85.9 ps at FF (same estimate) | top tree stage, runs/top_route.rst |
+| egress ports at the top | 450 ps at the die edge | -53.9 ps at `eg3_valid` at SS after the top's tree (far columns) | top tree stage, runs/top_route.rst |
+| slice utilization | 53% at RTL freeze | 53.3% at the floorplan, 57.6% routed | runs/rtl_freeze.rst, slice `signoff` |
+| channels between slices | at most 12 um | 11.96 um | `make top-check` |
+| SLVT share | at most 25% of cells | 5.8% slice (routed), 8.7% top (placed) | `floorplan-check-final`, `top-check` |
+| scan shift through every chain | all chains shift | 4 of 4 chains of the final slice netlist (283 s); the top's final netlist not built | `scan-check-final` (slice part) |
 | four-state run of tdr_top after reset | no control output unknown | PASS, 264 of 264 flits | `make four-state` |
-| top floorplan rules (rows, MX upper row, channels, ports over slices) | all hold | all hold | `make top-check` |
-| SLVT share | at most 25% of cells | 5.8% slice after the tree, 9.5% top (placed) | runs/runs.rst, runs 12 and 10 |
-| setup and hold with extracted parasitics, flat timing, clock insertion (595 ps) and skew (100 ps) across the hierarchy, IR drop (1.0% slice, 2.0% top), DRC, LVS | sign-off | not run yet (no routed database) | |
+| slice floorplan rules on the final database | all hold | all hold | `floorplan-check-final` |
+| top: routing, IR drop (2.0%), DRC, LVS, flat timing | sign-off | not run yet (no routed top) | |
 
 ## Using it
 
@@ -46,20 +55,23 @@ The test command is `make check` (what `.ci/run` runs). It runs the reference
 model's tests, the design files, the four-state reset run and its fault case,
 the bench at both levels, the mutants and coverage through `signoff`, the slice flow
 through placement, `signoff --early` on both levels, and the floorplan rule
-check with its fault case. It took 31 minutes on 15 cores on a clean clone with
-an empty HOME.
+check with its fault cases (a turned SRAM, an SLVT share of 26% and a core cut
+to 54% utilization). It took 35 minutes on a clean clone with an empty HOME,
+beside a running top flow.
 
 Other targets: `make model` runs the Murphi protocol models (needs Debian's
 `rumur`), `make place-top` places the top and `make top-check` holds it to the
-floorplan rules, `make scan-check` shifts a pattern
-through every scan chain of the placed slice (about four minutes), and
-`make coverage` runs the coverage check. `make signoff` builds both levels to
-GDS, runs `signoff` on the slice and then the top, and runs the project's own
-scripts on the final databases: the four-state run, the scan shift through
-every chain of both levels (`scan-check-final`), the floorplan rules
-(`floorplan-check-final`, `top-check-final`) and flat timing across the
+floorplan rules (`top-check-fault` refuses an unmirrored slice, a 12.058 um
+channel and a 26% SLVT share), `make scan-check` shifts a pattern through every
+scan chain of the placed slice, and `make coverage` runs the coverage check.
+`make signoff` builds both levels to GDS, writes the top's bump points
+(`make bumps`), runs `signoff` on the slice and then the top, and runs the
+project's own scripts on the final databases: the four-state run, the scan
+shift through every chain of both levels (`scan-check-final`), the floorplan
+rules (`floorplan-check-final`, `top-check-final`) and flat timing across the
 hierarchy with the clock insertion and skew (`flat-timing`). It takes hours and
-has not yet completed.
+has not yet completed: the slice took 2 h 40 min from placement to GDS, most of
+it in detailed route.
 
 Tools the project needs, all on the machine: `signoff` (the sign-off command,
 whose verdict is the project's sign-off), OpenROAD and OpenROAD-flow-scripts in
@@ -83,31 +95,30 @@ models.
 
 ## Open
 
-- Routing, GDS and the full sign-off run of both levels, and the top's clock
-  tree. The slice's detailed route took four hours, left one M4 spacing
-  violation between the stacked descriptor SRAM and token-store bank 1, and
-  stopped in filler placement before writing its database (runs/slice_route.rst).
-  The fillers now go in at the final stage with every threshold voltage.
-- In the tree stage's run the slice's core chains came out at 3,431, 3,428 and
-  3,424 flops, which the shift check's rule of at most one flop between chains
-  refuses. The stitch now cuts at equal counts (3,428, 3,427 and 3,428 when the
-  tree stage's database is stitched again), but the flow has not been rerun
-  with it.
-- At the top, the egress ports are timed against `clk_egress` at the die edge,
-  since the top has no egress register to take a mean arrival from. The
-  slice's egress tree (202 to 230 ps at SS) and the top's trunk to the slice
-  then come out of the 450 ps output budget, and `eg_ready` needs about 300 ps
-  of hold delay. A trial top tree that balanced the egress branches to 460 ps
-  read -252 ps of setup and -315 ps of hold (at `u_slice0/eg_ready`) at SS
-  before repair. We have not yet traced which endpoints set the setup figure.
-- The slice is 1.6 times the planned size (34,475 cells), so the die is about
-  735 x 324 um instead of 540 x 320 um, and the longer clock path threatens the
-  595 ps insertion limit (doc/design_review.rst, item 12).
+- The top is not routed. Its tree stage (on the routed slice's views) gives
+  591.0 ps of insertion against 595 ps and 119.2 ps of skew against 100 ps at
+  SS, because the slice's earliest registers (232 ps inside the slice) sit
+  well ahead of the top's latest (591 ps). Global route and detailed route,
+  GDS, the top's full `signoff`, the top's shift check and flat timing are
+  still to run.
+- Egress budget at the top (design review item 13). The top has no egress
+  register, so its egress ports count from `clk_egress` at the die edge, and
+  the top's trunk and the slice's egress tree both come out of the 450 ps
+  budget. The slice now carries that in its own output budget (830 ps), and the
+  top's egress trunk is no longer balanced. The near columns then pass, and the
+  far columns miss by up to 53.9 ps at SS (outputs) and 54.3 ps at FF (hold on
+  `eg_ready`) after the top's tree. Inside the slice, `eg_valid` misses by
+  17.3 ps because of the reset gate after its port register.
+- The slice's own mutant draw leaves seven control survivors (egress restart
+  and FIFO, the ingress flit count, the crossbar source's offer, the reset
+  bypass in test mode); the bench needs cases for them.
+- FF hold in the slice is +0.5 ps after routing, so flat timing may show small
+  hold misses inside the slices.
+- The slice is 1.6 times the planned size (34,490 cells), so the die is about
+  735 x 324 um instead of 540 x 320 um.
 - The workload figure depends on the stimulus seed. At 512 tokens seeds 1 to 8
   gave 30.978, 31.175, 30.825, 32.004, 31.021, 31.811, 31.642 and 32.107
   cycles per token (mean 31.45), so two of eight random workloads miss the
-  limit of 32. The bench and sign-off use seed 1. The likely causes, not yet
-  measured, are the uneven split of descriptors over the slices and the strict
-  token order, which stalls allocation while one slice's staging is full.
-- Five mutants survive because they change nothing at the top ports
-  (runs/mutants_first.rst).
+  limit of 32. The bench and sign-off use seed 1.
+- Five mutants of the top draw survive because they change nothing at the top
+  ports (runs/mutants_first.rst).
