@@ -6,18 +6,23 @@ first full sign-off runs, whose gate-level simulations tripped RTL checks
 before the first reset: the alloc queue's overflow check at the slice level,
 and the candidate store's first-grant check at the top level, where the slices
 run from their RTL. The registers that arm the checks now start cleared in
-simulation. They have no load, so synthesis drops them: the top's netlist
+simulation. They have no load, so synthesis drops them. The top's netlist
 synthesized after the change equals the one before it except for source line
-attributes. From here on an RTL change needs a reason from a report, a review
+attributes. The slice's does not: ABC maps the changed input differently, and
+the slice synthesizes to 34,668 cells instead of 34,494, a netlist that the
+flow has not yet been run on. Slice run 15 and its sign-off figures
+come from the netlist before the change, so the next full build of the slice
+will differ slightly from them. From here on an RTL change needs a reason from a report, a review
 row or a failing test, and its record names that reason. Coverage runs in CI
 (``make coverage``, part of ``make check``).
 
 Outline
 -------
 
-The slice outline is set from the synthesized netlist for 53% utilization,
-counted as standard cells plus macros over the core, by the floorplan stage
-(``flow/tdr_slice/floorplan.tcl``). The top's die follows from the slice, the
+The slice outline was set from the synthesized netlist for 53% utilization,
+counted as standard cells plus macros over the core, and the floorplan stage
+(``flow/tdr_slice/floorplan.tcl``) now keeps its width fixed, so that the
+outline no longer follows synthesis. The top's die follows from the slice, the
 channels, the clock strip and the spine (``flow/tdr_top/floorplan.tcl``).
 
 .. list-table::

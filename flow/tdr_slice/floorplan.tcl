@@ -59,16 +59,16 @@ set descriptor_height [microns [[$descriptors getMaster] getHeight]]
 
 # CORE SIZE
 # The height is the west and middle macro columns plus an 18 um logic strip above and below
-# them, rounded to a pair of rows so that both rails repeat evenly. The width then gives a
-# utilization of 53% with the synthesized cells and the macros.
+# them, rounded to a pair of rows so that both rails repeat evenly. The width was set at RTL
+# freeze for a utilization of 53% with the cells then synthesized and the macros, and the
+# outline is kept from then on.
 set row_height 0.27
 set site_width 0.054
 set strip 18.0
-set utilization 0.53
 set core_height [snap [expr {$sram_height + 2 * $strip}] [expr {2 * $row_height}]]
-set core_width [expr {($cell_area + $sram_area) / $utilization / $core_height}]
-set core_width [expr {ceil($core_width / $site_width) * $site_width}]
-puts [format "floorplan: core %.3f x %.3f um" $core_width $core_height]
+set core_width 170.154
+puts [format "floorplan: core %.3f x %.3f um, utilization %.3f" $core_width $core_height \
+        [expr {($cell_area + $sram_area) / ($core_width * $core_height)}]]
 
 # DIE
 set margin 1.08
