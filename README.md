@@ -11,14 +11,16 @@ the allocator and the crossbar in a spine between two rows of slices.
 
 ![Placed top: two rows of four slices around the spine, with the port margins at the die edges](runs/top_place.png)
 
-The design is not signed off. The RTL is frozen (runs/rtl_freeze.rst). The
-slice is routed to GDS with no routing violation (run 15) and has had its first
-full `signoff` run: 21 of 27 checks passed at once, and after the fixes that run
-called for, only two items stay open (signoff/pending): `eg_valid` misses the
-egress budget by 17.3 ps at SS, and the slice's own mutant draw catches 13 of
-20 control mutants. The top has its clock tree and was in global route and
-repair when this was written, so it has no GDS, no full `signoff` run and no
-flat timing yet.
+The design is not signed off. The RTL is frozen with the slice outline
+(runs/rtl_freeze.rst). The slice is routed to GDS with no routing violation
+(run 15) and has had its first full `signoff` run: 21 of 27 checks passed at
+once, and after the fixes that run called for, only two items stay open
+(signoff/pending): `eg_valid` misses the egress budget by 17.3 ps at SS, and
+the slice's own mutant draw catches 13 of 20 control mutants. The top has its
+clock tree and global route (run 16, no overflow) and was in detailed route
+when this was written, so it has no GDS, no full `signoff` run and no flat
+timing yet. Its bench, coverage, mutants and gate-level simulation of the
+synthesized netlist pass.
 
 ## Targets and results
 
@@ -27,7 +29,7 @@ flat timing yet.
 | function, bench runs | all pass | 12 of 12 pass at both levels | `make bench` |
 | throughput, workload | at most 32 cycles per token | 30.978 | `make bench` (`bench_cycles_per_token`) |
 | gate-level simulation, slice netlists | all runs pass | 24 of 24 (synthesized and final netlists) | slice `signoff --only gatesim` |
-| gate-level simulation, top netlist | all runs pass | 48 of 48 runs on the synthesized netlist; the final netlist not built | top `signoff --only bench,gatesim` |
+| gate-level simulation, top netlist | all runs pass | 12 of 12 tests (48 runs) on the synthesized netlist; no final top netlist yet | top `signoff --only bench,gatesim` |
 | equivalence, slice final netlist to synthesis and RTL | proved | pass | slice `signoff --only equiv,rtl` |
 | mutants, top draw | 26 of 30, 14 of 20 in control | pass (2 of 2 items) | `make mutants` |
 | mutants, slice draw | 26 of 30, 14 of 20 in control | 26 of 30; 13 of 20 in control (open) | slice `signoff` run |
