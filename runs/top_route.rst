@@ -94,3 +94,13 @@ that every setup miss is an egress output of the far columns (`eg3_valid` at
 `eg_ready` (-89.9 ps at `u_slice2`). The one other is a crossbar flit bit at
 -3.1 ps. The worst ``clk_core`` setup path is the allocator's expert decode at
 +58.3 ps.
+
+Detailed route
+--------------
+
+Detailed route on 12 threads was stopped in its first iteration, at 60% after
+36 minutes with 14,571 violations and 15.6 GB in use, before it wrote a
+database. At that pace the top's detailed route takes several hours, much
+longer than the slice's, although the top has fewer cells. The next run
+should start from ``6_groute.odb`` and be read at iteration 0 for where the
+violations lie.
