@@ -113,7 +113,7 @@ models.
   17.3 ps because of the reset gate after its port register.
 - The slice's own mutant draw leaves seven control survivors (egress restart
   and FIFO, the ingress flit count, the crossbar source's offer, the reset
-  bypass in test mode); the bench needs cases for them.
+  bypass in test mode); the bench needs cases for them (runs/slice_mutants.rst).
 - FF hold in the slice is +0.5 ps after routing, so flat timing may show small
   hold misses inside the slices.
 - The slice is 1.6 times the planned size (34,490 cells), so the die is about
