@@ -98,8 +98,8 @@ that every setup miss is an egress output of the far columns (`eg3_valid` at
 Detailed route
 --------------
 
-Detailed route on 12 threads was stopped in its first iteration, at 60% after
-36 minutes with 14,571 violations and 15.6 GB in use, before it wrote a
+Detailed route on 12 threads was stopped in its first iteration, at 80% after
+53 minutes with 18,544 violations and 17.9 GB in use, before it wrote a
 database. At that pace the top's detailed route takes several hours, much
 longer than the slice's, although the top has fewer cells. The next run
 should start from ``6_groute.odb`` and be read at iteration 0 for where the
