@@ -128,7 +128,8 @@ Test
 ----
 
 The block has four scan chains. Chains 0 to 2 are on ``clk_core`` and chain 3
-on ``clk_egress``. In shift mode ``test_mode`` and ``scan_en`` are 1,
+on ``clk_egress``. Each chain passes the slices in the order 0, 1, 2, 3, 7,
+6, 5, 4. In shift mode ``test_mode`` and ``scan_en`` are 1,
 ``test_mode`` bypasses the reset synchronizers so that the reset ports act
 directly, and it forces every clock gate open. In functional mode both are 0.
 

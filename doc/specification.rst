@@ -380,7 +380,10 @@ on every register bank of 16 bits or more that loads under an enable.
 
 Each level has four scan chains. Chains 0 to 2 are on ``clk_core`` and chain 3
 is on ``clk_egress``, so no chain mixes clock domains. No chain ends on the
-first stage of a synchronizer.
+first stage of a synchronizer. At the top every chain runs through slices 0
+to 3 along the upper row, crosses the spine to slice 7 and comes back through
+slices 6, 5 and 4, so that both of its ends lie at the spine's west end with
+the scan ports. The top's own registers join chains 0 to 2 after slice 4.
 
 Protocol models
 ---------------

@@ -126,7 +126,7 @@ module tdr_top (
   logic [7:0]        xd_last;
   logic [7:0]        xd_credit;
   logic [7:0][1:0]   xd_credit_batch;
-  logic [8:0][3:0]   scan_link;       // chain c runs through the slices in order
+  logic [8:0][3:0]   scan_link;       // slices 0 to 3, then 7 down to 4
 
   assign scan_link[0] = scan_in;
   assign scan_out     = scan_link[8];
@@ -319,8 +319,8 @@ module tdr_top (
     .rst_egress_n    (rst_egress_n),
     .scan_en         (scan_en),
     .test_mode       (test_mode),
-    .scan_in         (scan_link[4]),
-    .scan_out        (scan_link[5]),
+    .scan_in         (scan_link[7]),
+    .scan_out        (scan_link[8]),
     .slice_id        (3'd4),
     .ig_valid        (ig4_valid),
     .ig_ready        (ig4_ready),
@@ -364,8 +364,8 @@ module tdr_top (
     .rst_egress_n    (rst_egress_n),
     .scan_en         (scan_en),
     .test_mode       (test_mode),
-    .scan_in         (scan_link[5]),
-    .scan_out        (scan_link[6]),
+    .scan_in         (scan_link[6]),
+    .scan_out        (scan_link[7]),
     .slice_id        (3'd5),
     .ig_valid        (ig5_valid),
     .ig_ready        (ig5_ready),
@@ -409,8 +409,8 @@ module tdr_top (
     .rst_egress_n    (rst_egress_n),
     .scan_en         (scan_en),
     .test_mode       (test_mode),
-    .scan_in         (scan_link[6]),
-    .scan_out        (scan_link[7]),
+    .scan_in         (scan_link[5]),
+    .scan_out        (scan_link[6]),
     .slice_id        (3'd6),
     .ig_valid        (ig6_valid),
     .ig_ready        (ig6_ready),
@@ -454,8 +454,8 @@ module tdr_top (
     .rst_egress_n    (rst_egress_n),
     .scan_en         (scan_en),
     .test_mode       (test_mode),
-    .scan_in         (scan_link[7]),
-    .scan_out        (scan_link[8]),
+    .scan_in         (scan_link[4]),
+    .scan_out        (scan_link[5]),
     .slice_id        (3'd7),
     .ig_valid        (ig7_valid),
     .ig_ready        (ig7_ready),

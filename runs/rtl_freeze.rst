@@ -16,6 +16,22 @@ will differ slightly from them. From here on an RTL change needs a reason from a
 row or a failing test, and its record names that reason. Coverage runs in CI
 (``make coverage``, part of ``make check``).
 
+Changes after freeze
+--------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - change
+     - reason
+   * - ``tdr_top``: the scan chains pass the slices in the order 0, 1, 2, 3,
+       7, 6, 5, 4 instead of 0 to 7
+     - flat timing of top run 19: chain 3's hop from slice 3, at the east end
+       of the upper row, to slice 4, at the west end of the lower row, is
+       about 700 um and misses setup by 60.6 ps at SS. In the new order the
+       longest hop crosses the spine, and both ends of every chain lie at the
+       spine's west end with the scan ports.
+
 Outline
 -------
 
