@@ -83,13 +83,13 @@ foreach bterm [$block getBTerms] {
 }
 
 # SCAN CHAINS
-# The top's own flops join chains 0 to 2 between slice 7 and the scan_out ports.
+# The top's own flops join chains 0 to 2 between slice 4 and the scan_out ports.
 source flow/scripts/scan_stitch.tcl
 
 # SCAN OUTPUT GATES
-# Chain 3 runs from slice 7, at the east end, straight to its port at the west end, about
-# 700 um, which no egress cycle covers. Each scan_out is ANDed with scan_en beside its port,
-# so in the functional mode the ports are constant and carry no path.
+# Chains 0 to 2 come back from the top's registers in the middle of the spine, about 300 um
+# from their ports. Each scan_out is ANDed with scan_en and buffered beside its port, so in
+# the functional mode the ports are constant and carry no path.
 set and_master [[ord::get_db] findMaster AND2x2_ASAP7_75t_L]
 set enable_net [[$block findBTerm scan_en] getNet]
 foreach bterm [$block getBTerms] {
@@ -114,13 +114,19 @@ foreach bterm [$block getBTerms] {
     $iterm disconnect
     [$inst findITerm $pin] connect $chain_net
   }
+  set gated_net [odb::dbNet_create $block scan_out_${chain}_gated]
   set gate [odb::dbInst_create $block $and_master scan_out_${chain}_gate]
   [$gate findITerm A] connect $chain_net
   [$gate findITerm B] connect $enable_net
-  [$gate findITerm Y] connect $port_net
+  [$gate findITerm Y] connect $gated_net
+  set buffer [odb::dbInst_create $block $buffer_master scan_out_${chain}_port_buffer]
+  [$buffer findITerm A] connect $gated_net
+  [$buffer findITerm Y] connect $port_net
   set box [$bterm getBBox]
   $gate setLocation [$box xMax] [$box yMin]
   $gate setPlacementStatus PLACED
+  $buffer setLocation [$box xMax] [$box yMin]
+  $buffer setPlacementStatus PLACED
 }
 
 global_connect
