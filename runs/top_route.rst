@@ -484,7 +484,76 @@ mode. Chain 3 runs through the slices in order, so it jumps from slice 3, at
 the east end of the upper row, to slice 4, at the west end of the lower row,
 about 700 um, and slice 4's own hold buffers on ``scan_in[3]`` add 245 ps.
 SI is never captured while scan_en is 0, but the check stands in the cell's
-timing. Ordering chain 3 as 0, 1, 2, 3, 7, 6, 5, 4 would make that hop a
-crossing of the spine instead. The FF hold misses are those of run 17: the
+timing. The chains now pass the slices as 0, 1, 2, 3, 7, 6, 5, 4, which makes
+that hop a crossing of the spine (RTL change after freeze, run 20 on). The FF hold misses are those of run 17: the
 allocator's decode register into the count clock gates (-11.7 ps), and one
 hop inside a slice in shift (-0.2 ps).
+
+Sign-off of run 19
+------------------
+
+``signoff run signoff/tdr_top.toml -j 10 --record`` ran on run 19's database
+and GDS beside the next pass and took 4 h 2 min (14,533 s). The functional
+mode's constraint audit at SS alone ran for more than three hours on one
+thread, and the checks that need it finished last. It ended SIGNOFF FAIL: 21
+checks pass, ir and slack fail, and routing, drc, lvs, electrical, sdc and
+levels stay open on pending rows. Its figures are in ``runs/signoff.csv``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result on run 19
+   * - lock, size, structure, design, equiv, bench, coverage, rtl, gatesim,
+       crossings, mutants, grid, parasitics, corners, macros, placement,
+       exceptions, clocks, constrained, power, goals
+     - pass (gatesim 24 of 24, equiv 6 of 6, crossings 5 of 5, grid 7 of 7,
+       constrained 19 of 19, 251.2 mW)
+   * - slack
+     - fail: ``eg3_valid`` output setup -128.4 ps at SS (550 of 1,048 output
+       endpoints), ``eg2_ready`` hold -122.0 ps at FF; in shift the reset
+       ports' hold into the clock gates' enables, -212.8 ps at SS, which no
+       pending row listed
+   * - ir
+     - fail: static drop 2.72% on VDD (19.0 mV at slice 7) and 2.98% on VSS
+       (20.8 mV at slice 1) against the top's share of 2.0%
+   * - electrical
+     - open: 1,590 pins over the slew limit at SS (worst 570.8 ps in the
+       spine's crossbar logic), one hold buffer at 23.75 fF against 23.04,
+       and the scan outputs without a port buffer
+   * - sdc
+     - open: in shift the egress port delays read [-610.2, 3,390] ps against
+       the mean arrival at the slices' egress registers (19 of 21 pass)
+   * - routing
+     - open: 3 of 49 items pass, the unfinished route
+   * - drc
+     - open: 442,921 markers in 50 rules, below
+   * - lvs
+     - open: 561 shorts from the unfinished route, VDD to VSS among them
+   * - levels
+     - open: the slice's own report is OPEN (``eg_valid``)
+
+The DRC result is dominated by the power grid, not the route:
+
+::
+
+    rule            markers   where (from the rule and the grid's drawing)
+    V7.M8.AUX.2     118,936   via arrays between the M7 straps and the M8 mesh
+    V6.M7.AUX.2      76,604   stacked vias from the M2 rails to the M7 straps
+    V4.M5.AUX.2      67,570   same stacks
+    V2.M3.AUX.2      64,705   same stacks
+    V5.M6.AUX.2      48,587   same stacks
+    M1.S.2           18,021   over the whole die, slice rows included
+    LIG.S.4-5        17,505   over the whole die, slice rows included
+    M4.S.5           10,570   mostly the spine's middle (unfinished route)
+    M5.W.2            7,550   stacked via pads wider than 480 nm
+    other 41 rules   12,873
+
+The kit wants every via exactly as wide as the metal above it across that
+metal, which the grid's via arrays on the 0.544 um M7 straps and 1.6 um M8
+straps break, and which the slice's own grid meets (its DRC passes). The top's
+grid has to be drawn again from narrow straps before the next route. The
+M1.S.2 and LIG.S.4-5 markers were not traced yet. The shift-mode hold into
+the clock gate enables is fixed in the shift SDC for the next run, since
+``test_mode`` holds every gate open in shift.
+
