@@ -12,21 +12,24 @@ the allocator and the crossbar in a spine between two rows of slices.
 ![Top after its first route (run 19): two rows of four slices around the spine, with the port margins at the die edges](runs/top_final.png)
 
 The design is not signed off. The RTL is frozen with the slice outline
-(runs/rtl_freeze.rst). The slice is routed to GDS with no routing violation
-(run 15), and its full `signoff` run on the frozen RTL and the current bench
-ends SIGNOFF OPEN: 26 checks pass, and the one open item is `eg_valid`, which
-misses the egress budget by 17.3 ps at SS (signoff/pending). The top reached
-GDS as a first pass, with its detailed route stopped after the first
-iteration (run 19: 25,847 violations in the spine's middle,
-runs/top_route.rst). Sign-off of the earlier pass (run 17) found a fault of
-the flow: the scan re-stitch after the clock tree moved functional loads with
-the old chain end, so the final netlist failed the workload in gate-level
-simulation. Run 19 carries the fix, and its final netlist passes equivalence
-and all 24 gate-level runs. The other misses are the egress budget at the die
-edge (-122.9 ps), hold on `eg_ready` at FF (-116.7 ps), slew in the crowded
-spine, the scan outputs' port buffers, and `clk_core` insertion and skew
-(698.1 and 185.9 ps against 595 and 100). The top's full `signoff` report is
-not complete: its DRC and constraint audit take about three hours each.
+(runs/rtl_freeze.rst); one change since, the scan chains' order through the
+slices at the top, came from run 19's flat timing. The slice is routed to GDS
+with no routing violation (run 15), and its full `signoff` run ends SIGNOFF
+OPEN: 26 checks pass, and the one open item is `eg_valid`, which misses the
+egress budget by 17.3 ps at SS (signoff/pending). The top reached GDS as a
+first pass, with its detailed route stopped after the first iteration (run 19:
+25,847 violations in the spine's middle, runs/top_route.rst). Its full
+`signoff` run ends SIGNOFF FAIL: 21 checks pass, among them equivalence, the
+bench, gate-level simulation, crossings, mutants, grid, constraints, clocks
+and power (251.2 mW). Slack and IR fail, and routing, DRC, LVS, electrical,
+sdc and levels stay open (signoff/pending). The main misses are the egress
+budget at the die edge (-128.4 ps), hold on `eg_ready` at FF (-122.0 ps),
+slew in the crowded spine, the unfinished route, a top power grid whose via
+arrays break the kit's via-width rules and whose static drop is 2.72 to
+2.98% against 2.0%, and `clk_core` insertion and skew (698.1 and 185.9 ps
+against 595 and 100). A trial of the next pass (run 20,
+runs/top_tree_trials.rst) routed the trunks alone on M6 and M7, which brings
+the farthest slices' clock in 55 ps earlier.
 
 ## Targets and results
 
@@ -50,7 +53,7 @@ not complete: its DRC and constraint audit take about three hours each.
 | clk_core insertion, top port to every register | at most 595 ps | 698.1 ps at SS (extracted at both levels) | flat timing, run 19, runs/top_route.rst |
 | clk_core skew across slices and top | at most 100 ps | 185.9 ps at SS | flat timing, run 19 |
 | setup and hold inside the die, flat | no violation | SS setup -60.6 ps (one scan hop from slice 3 to slice 4, timed in the functional mode), hold +17.6 ps; FF hold -11.7 ps (allocator decode to count gates), shift -0.2 ps (inside a slice) | flat timing, run 19 |
-| egress ports at the top | 450 ps at the die edge | output setup -122.9 ps at SS (`eg3_valid`), hold -116.7 ps at FF (`eg2_ready`) | top `signoff`, run 17 (corrected copy) |
+| egress ports at the top | 450 ps at the die edge | output setup -128.4 ps at SS (`eg3_valid`), hold -122.0 ps at FF (`eg2_ready`) | top `signoff`, run 19 |
 | slice utilization | 53% at RTL freeze | 53.3% at the floorplan, 57.6% routed | runs/rtl_freeze.rst, slice `signoff` |
 | channels between slices | at most 12 um | 11.96 um | `make top-check` |
 | SLVT share | at most 25% of cells | 5.8% slice (routed), 13.9% top (run 19) | `floorplan-check-final`, `top-check-final` |
@@ -59,7 +62,9 @@ not complete: its DRC and constraint audit take about three hours each.
 | slice floorplan rules on the final database | all hold | all hold | `floorplan-check-final` |
 | top routing | no violation | 25,847 router violations after one iteration (run 19, a first pass) | runs/top_route.rst |
 | top floorplan rules on the final database | all hold | all hold, channels 11.96 um | `top-check-final`, run 19 |
-| top sign-off in full | SIGNOFF PASS | not complete. Run 17, in two partial runs: lock, design, size, bench, coverage, mutants, macros, placement, parasitics, corners, clocks and constrained pass; grid, lvs, electrical, slack, exceptions and sdc fail; power and ir stop on the workload fault; drc not finished. Run 19 so far: structure, equiv, rtl, gatesim and grid pass as well; lvs fails (561 shorts); crossings failed on two unlisted reset entries, now listed | top `signoff`, runs 17 and 19, runs/top_route.rst |
+| top sign-off in full | SIGNOFF PASS | SIGNOFF FAIL, 21 checks pass; slack and ir fail; routing, drc, lvs, electrical, sdc and levels open | top `signoff --record`, run 19, runs/top_route.rst |
+| top IR drop | at most 2.0% (the top's share of 3%) | 2.72% VDD, 2.98% VSS at 251.2 mW | top `signoff --only routing,power,ir`, run 19 |
+| top DRC | no class beyond a stock block's | 442,921 markers in 50 rules, 376,594 of them via-width rules at the power grid's via arrays | top `signoff`, run 19 |
 
 ## Using it
 
@@ -113,32 +118,38 @@ models.
   once the place script repairs a second time (after timing-driven placement
   the first repair skips the cells added since, `scan_en` among them): at 0.4
   setup +45.4 ps, and the global-route peak falls from 0.82 to 0.69 on M2.
-  The density changes with the tree stage below (runs/top_route.rst).
-- clk_core insertion (709.5 ps) and skew (202.7 ps) at SS in flat timing of
-  run 17 miss 595 and 100 ps. The tree stage balanced on placement
-  parasitics with the clock wire on M6 and M7, but the router put the trunk
-  on M4, so the columns came 15 to 93 ps and the top's registers 107 ps
-  later than estimated. Global-route parasitics give the routed arrivals
-  within a few ps (305.2 against 304.8 ps at column 3 of `clk_egress`), so
-  the balance has to be made on them. At global route the top's tree alone
-  reaches about 700 ps at its registers, so the trunk and the register tree
-  must also be faster.
+  The density changes with the tree stage below (runs/top_route.rst,
+  runs/top_tree_trials.rst).
+- clk_core insertion (698.1 ps) and skew (185.9 ps) at SS in flat timing of
+  run 19 miss 595 and 100 ps. The router put the trunk on M4, where it runs
+  at about 0.4 ps per um. Held to M6 and M7 with every upper clock net, the
+  global route did not converge (the clock ports' and slices' pins lie below
+  M6, and the allocator's 128 gated trees crowd M6 and M7). With the trunks
+  alone as clock nets and the tree builder's rule taken off the rest, it
+  converges as before and column 3's slices see the clock at 276.0 ps
+  instead of 331.3 ps, inside the limit once the slice's 283.6 ps is added.
+  The balance chains still slow the trunk by an unexplained 46 ps, and the
+  tree stage's repair on global-route parasitics stopped on EST-0104
+  (runs/top_tree_trials.rst, run 20).
 - The egress ports count from the clock at the die edge at the top, where
-  sign-off finds no egress register. The top's sign-off reads -122.9 ps at
-  `eg3_valid` and -116.7 ps of hold at `eg2_ready` (FF), which the repair
-  left. The budget (design review item 13) and the `eg_valid` miss inside
+  sign-off finds no egress register. The top's sign-off reads -128.4 ps at
+  `eg3_valid` and -122.0 ps of hold at `eg2_ready` (FF) on run 19, which the
+  repair left. The budget (design review item 13) and the `eg_valid` miss inside
   the slice stay open. Flat timing judges only the paths inside the die.
-- Sign-off found 1,685 pins over the slew limit at SS in the crowded spine,
-  and the scan outputs leave the die from their AND gates with no buffer.
-- Scan chain 3 runs through the slices in number order, so its hop from
-  slice 3 to slice 4 crosses the die (about 700 um) and misses setup by
-  60.6 ps in the functional mode in flat timing of run 19, although SI is
-  never captured there. The order 0, 1, 2, 3, 7, 6, 5, 4 would shorten it.
-- The top's full `signoff` report is still to come: run 17's was taken in
-  two parts on a copy with 26 nets renamed. At the top the constraint audit
-  takes about 3.5 hours (one thread a mode) and DRC about three (397
-  windows), so a full run needs half a working day. `make signoff` has not
+- Sign-off found 1,590 pins over the slew limit at SS in the crowded spine
+  on run 19 (worst 570.8 ps). The scan outputs now get a port buffer after
+  their gates (from run 20's placement on).
+- The top's power grid breaks the kit's via-width rules at every via array
+  and stacked via (376,594 markers, run 19), and its static IR drop is 2.72%
+  on VDD and 2.98% on VSS against its 2.0% share. The grid has to be drawn
+  again from narrow straps, as the slice's grid is. 18,021 M1.S.2 and 17,505
+  LIG.S.4-5 markers over the whole die, slice rows included, were not traced.
+- The top's full `signoff` run takes about four hours, most of it in the
+  functional mode's constraint audit on one thread. `make signoff` has not
   run end to end.
+- In shift the reset ports reach the top's clock gate enables (-212.8 ps of
+  hold at SS on run 19). The shift SDC now leaves that hold unchecked, since
+  `test_mode` holds every gate open; the next run carries it.
 - In shift, sign-off counts the egress ports from the slices' egress
   registers through the views (620.7 ps at SS), while the SDC counts them
   from the die edge, so their delays miss the 0 and 4 ns limits by 620.7 ps
