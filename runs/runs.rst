@@ -209,3 +209,13 @@ is built. Area is standard cells plus macros.
      - 25,847 router violations
      - 173,851
      - `Top on the routed slice <top_route.rst>`_
+   * - 20
+     - top
+     - trial: synthesis with the new chain order, timing-driven placement at 0.4, tree stage with trunks on M6 and M7 to the balance
+     - 0 at placement
+     - 0
+     - not kept
+     - tree stage's global route converged (6 extra iterations)
+     - not routed
+     -
+     - `Top clock tree on global-route parasitics <top_tree_trials.rst>`_

@@ -16,7 +16,8 @@ What was tried
 
 - Placement is timing-driven at density 0.4, with a second ``repair_design``
   (see *Spine density trial* in `Top on the routed slice <top_route.rst>`_).
-  Setup and hold were met at placement (26,744 cells, 8.4% SLVT).
+  Setup was met at placement (26,744 cells, 8.4% SLVT). Its hold figure was
+  not kept, since the log was overwritten by a later placement.
 - The top's registers are split by nearest slice column, each group on a tap
   of its own off the trunk, from one tree build whose buffers above the taps
   are removed. The groups came out at 663, 53 and 17 clock pins (clock gates
