@@ -58,8 +58,3 @@ set_input_delay {*}$egress_clock -min 0 -add_delay $resets
 # through their reset logic. In shift, scan_en selects SI at every scan flop, so D is never
 # captured and the hold of these paths is not checked.
 set_false_path -hold -from $resets -to [all_registers -data_pins]
-
-# The same reset logic reaches the enables of the top's clock gates. In shift, test_mode holds
-# every gate's test enable high, so the gated clock follows the clock whatever the enable does,
-# and the hold of these paths is not checked either.
-set_false_path -hold -from $resets -to [get_pins -of_objects [get_cells -filter "ref_name =~ ICG*"] -filter "name == ENA"]

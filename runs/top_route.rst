@@ -553,7 +553,12 @@ The kit wants every via exactly as wide as the metal above it across that
 metal, which the grid's via arrays on the 0.544 um M7 straps and 1.6 um M8
 straps break, and which the slice's own grid meets (its DRC passes). The top's
 grid has to be drawn again from narrow straps before the next route. The
-M1.S.2 and LIG.S.4-5 markers were not traced yet. The shift-mode hold into
-the clock gate enables is fixed in the shift SDC for the next run, since
-``test_mode`` holds every gate open in shift.
+M1.S.2 and LIG.S.4-5 markers were not traced yet.
+
+The shift-mode hold into the clock gate enables is real in the timing sense:
+``test_mode`` holds every gate open in shift, so the enable is not observed,
+but an exception that cuts it leaves ``rst_core_n`` with no hold check, and
+``signoff --early`` then fails ``constrained`` (port_hold: timed for setup
+with hold cut and no max delay). The exception was tried and taken out
+again. The path needs hold repair in the shift mode.
 

@@ -148,8 +148,10 @@ models.
   functional mode's constraint audit on one thread. `make signoff` has not
   run end to end.
 - In shift the reset ports reach the top's clock gate enables (-212.8 ps of
-  hold at SS on run 19). The shift SDC now leaves that hold unchecked, since
-  `test_mode` holds every gate open; the next run carries it.
+  hold at SS on run 19). The flow repairs hold in the functional mode only.
+  An exception would leave `rst_core_n` with no hold check at all, which
+  sign-off refuses without a max delay, so the path needs hold repair in
+  shift.
 - In shift, sign-off counts the egress ports from the slices' egress
   registers through the views (620.7 ps at SS), while the SDC counts them
   from the die edge, so their delays miss the 0 and 4 ns limits by 620.7 ps
