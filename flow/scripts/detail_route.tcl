@@ -1,4 +1,4 @@
-set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
+source flow/scripts/route_layers.tcl
 read_guides $guides
 
 # DETAILED ROUTE

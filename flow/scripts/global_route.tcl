@@ -4,16 +4,7 @@ source $platform/setRC.tcl
 set_dont_use [get_lib_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7_75t_* *_ASAP7_75t_R *_ASAP7_75t_SL}]
 
 # GLOBAL ROUTE
-# M1 carries the rails and the cells' pins. The clock stays on M4 and above, over the logic's
-# short wires.
-set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
-# The first detailed route of the slice spent most of its four hours on M2 end-of-line and
-# spacing misses while M5 and M6 carried a tenth of the wire. Lower layers are derated harder
-# so that longer nets climb.
-set_global_routing_layer_adjustment M2 0.5
-set_global_routing_layer_adjustment M3 0.4
-set_global_routing_layer_adjustment M4 0.25
-set_global_routing_layer_adjustment M5-$top_layer 0.15
+source flow/scripts/route_layers.tcl
 global_route -congestion_iterations 50 -congestion_report_file $reports/groute_congestion.rpt -verbose
 estimate_parasitics -global_routing
 report_state route "global route"

@@ -62,14 +62,14 @@ $(OUT)/6_cts.odb: $(OUT)/cts.sum
 	$(OPENROAD) $(FLOW_DIR)/cts.tcl 2>&1 | tee $(LOGS)/6_cts.log
 
 $(OUT)/groute.sum: $(OUT)/6_cts.odb FORCE
-	$(call stamp,$(OUT)/6_cts.odb $(FLOW_DIR)/groute.tcl $(ROOT)/flow/scripts/global_route.tcl \
+	$(call stamp,$(OUT)/6_cts.odb $(FLOW_DIR)/groute.tcl $(ROOT)/flow/scripts/global_route.tcl $(ROOT)/flow/scripts/route_layers.tcl \
 	  $(FLOW_DIR)/corners.tcl $(FLOW_DIR)/summary.tcl $(SDC_FILE))
 
 $(OUT)/7_groute.odb: $(OUT)/groute.sum
 	$(OPENROAD) $(FLOW_DIR)/groute.tcl 2>&1 | tee $(LOGS)/7_groute.log
 
 $(OUT)/route.sum: $(OUT)/7_groute.odb FORCE
-	$(call stamp,$(OUT)/7_groute.odb $(FLOW_DIR)/route.tcl $(ROOT)/flow/scripts/detail_route.tcl)
+	$(call stamp,$(OUT)/7_groute.odb $(FLOW_DIR)/route.tcl $(ROOT)/flow/scripts/detail_route.tcl $(ROOT)/flow/scripts/route_layers.tcl)
 
 $(OUT)/7_route.odb: $(OUT)/route.sum
 	$(ROUTE_OPENROAD) $(FLOW_DIR)/route.tcl 2>&1 | tee $(LOGS)/7_route.log

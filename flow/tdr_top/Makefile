@@ -75,7 +75,7 @@ SLICE_LATENCY ?= view
 $(OUT)/cts.sum: FORCE $(OUT)/4_place.odb
 	$(call stamp,$(OUT)/4_place.odb $(SDC_FILE) $(VIEWS)/tdr_slice_slow.lib $(VIEWS)/tdr_slice_fast.lib $(FLOW_DIR)/cts.tcl \
 	  $(FLOW_DIR)/corners.tcl $(ROOT)/flow/tdr_slice/summary.tcl $(ROOT)/flow/scripts/scan_stitch.tcl \
-	  $(ROOT)/flow/scripts/tree_repair.tcl)
+	  $(ROOT)/flow/scripts/tree_repair.tcl $(ROOT)/flow/scripts/route_layers.tcl)
 
 $(OUT)/5_cts.odb: $(OUT)/cts.sum
 	export SLICE_LATENCY=$(SLICE_LATENCY); $(OPENROAD) $(FLOW_DIR)/cts.tcl 2>&1 | tee $(LOGS)/5_cts.log
@@ -85,7 +85,7 @@ $(OUT)/5_cts.odb: $(OUT)/cts.sum
 SLICE_GDS := $(ROOT)/build/flow/tdr_slice/8_final.gds
 
 $(OUT)/groute.sum: FORCE $(OUT)/5_cts.odb
-	$(call stamp,$(OUT)/5_cts.odb $(FLOW_DIR)/groute.tcl $(ROOT)/flow/scripts/global_route.tcl \
+	$(call stamp,$(OUT)/5_cts.odb $(FLOW_DIR)/groute.tcl $(ROOT)/flow/scripts/global_route.tcl $(ROOT)/flow/scripts/route_layers.tcl \
 	  $(FLOW_DIR)/corners.tcl $(ROOT)/flow/tdr_slice/summary.tcl $(SDC_FILE))
 
 $(OUT)/6_groute.odb: $(OUT)/groute.sum
@@ -96,7 +96,7 @@ ROUTE_END_ITERATION ?=
 
 $(OUT)/route.sum: FORCE $(OUT)/6_groute.odb
 	@echo "end iteration '$(ROUTE_END_ITERATION)'" > $(OUT)/route_options.txt
-	$(call stamp,$(OUT)/6_groute.odb $(FLOW_DIR)/route.tcl $(ROOT)/flow/scripts/detail_route.tcl $(OUT)/route_options.txt)
+	$(call stamp,$(OUT)/6_groute.odb $(FLOW_DIR)/route.tcl $(ROOT)/flow/scripts/detail_route.tcl $(ROOT)/flow/scripts/route_layers.tcl $(OUT)/route_options.txt)
 
 $(OUT)/6_route.odb: $(OUT)/route.sum
 	export ROUTE_END_ITERATION=$(ROUTE_END_ITERATION); \

@@ -9,11 +9,14 @@ read_db $out/4_place.odb
 read_sdc constraints/tdr_top.func.sdc
 
 # WIRES
-# Clock wires are estimated on M6 and M7, the layers of the trunk. The trunk's rule doubles the
-# wire width, which the estimate takes as half the resistance.
+# The register tree is built on the kit's clock wire estimate, which is near the M2 and M3 that
+# its leaf nets take. Built on M6 and M7 values, the larger register group of a trial on run 19's
+# placement spread over 60 ps on that estimate and over 97 ps at global route. The balance
+# takes its arrivals on global-route parasitics.
 source $platform/setRC.tcl
-set_wire_rc -clock -layers {M6 M7}
-set_routing_layers -signal M2-M7 -clock M4-M7
+set top_layer M7
+set clock_layers M6-M7
+source flow/scripts/route_layers.tcl
 
 set_dont_use [get_lib_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7_75t_* *_ASAP7_75t_R *_ASAP7_75t_SL}]
 
@@ -154,45 +157,90 @@ foreach inst [$block getInsts] {
 }
 puts "cts: $gates clock gates set to ICGx2_ASAP7_75t_SL"
 
-# REGISTER TAP
-# The top's registers and clock gates hang on one tap at their centroid on the spine's middle
-# row. Until the trunk exists the tap is fed straight from the port, and the slices are taken
-# off both clocks, so that the tree builder sees the register tap alone.
+# REGISTER TAPS
+# The top's registers and clock gates are split by the nearest slice column, and each group
+# hangs on a tap at its centroid on the spine's middle row. Until the trunk exists the taps are
+# fed straight from the port, and the slices are taken off both clocks, so that the tree builder
+# sees the register taps alone. Under one tap at its centroid, the registers of a timing-driven
+# placement at density 0.4 spanned 350 um of spine and spread over 154 ps at SS.
 foreach clock {clk_core clk_egress} {
   foreach iterm [dict get $slice_pins $clock] {
     $iterm disconnect
   }
 }
-set x 0
+set column_xs [lsort -integer -unique [lmap iterm [dict get $slice_pins clk_core] {lindex [$iterm getAvgXY] 1}]]
+set groups {}
 foreach iterm $register_pins {
-  incr x [lindex [$iterm getAvgXY] 1]
+  set x [lindex [$iterm getAvgXY] 1]
+  set nearest 0
+  foreach column_x $column_xs {
+    if {abs($x - $column_x) < abs($x - [lindex $column_xs $nearest])} {
+      set nearest [lsearch $column_xs $column_x]
+    }
+  }
+  dict lappend groups $nearest $iterm
   $iterm disconnect
 }
-set register_x [expr {$x / [llength $register_pins]}]
-set register_net [add_buffer clk_core_registers $tap_cell [[$block findBTerm clk_core] getNet] \
-                    $register_x $spine_middle]
-foreach iterm $register_pins {
-  $iterm connect $register_net
+set port_net [[$block findBTerm clk_core] getNet]
+set register_taps {}
+set register_xs {}
+dict for {group iterms} $groups {
+  set x [expr {round([tcl::mathop::+ {*}[lmap iterm $iterms {lindex [$iterm getAvgXY] 1}]] / double([llength $iterms]))}]
+  set net [add_buffer clk_core_registers_$group $tap_cell $port_net $x $spine_middle]
+  foreach iterm $iterms {
+    $iterm connect $net
+  }
+  set tap [$block findInst clk_core_registers_$group]
+  puts "cts: register group $group, [llength $iterms] clock pins, tap at x [expr {$x / double($dbu)}]"
+  lappend register_taps $tap
+  dict set register_xs [$tap getName] $x
 }
-set register_tap [$block findInst clk_core_registers]
 
 # REGISTER TREE
-# The stock builder on the register tap takes the clock gates as sinks that carry the insertion
-# delay of the trees behind them, and balances gated against free registers. A build on the tap
+# The stock builder on the register taps takes the clock gates as sinks that carry the insertion
+# delay of the trees behind them, and balances gated against free registers. A build on a tap
 # and every gate's output net (-clk_nets) left the gated branches unbalanced: 148 ps of spread
-# among the top's registers at SS, against 83 ps this way. The port's net drives the tap alone
-# and is skipped (CTS-0041).
+# among the top's registers at SS, against 83 ps this way. One build covers every group, since a
+# second clock_tree_synthesis call in a session fails (CTS-0065). The buffers that it puts
+# between the port and the taps are removed afterwards, since the trunk feeds the taps.
 set cts_start [clock seconds]
 unset_dont_use [get_lib_cells $tree_cell]
 clock_tree_synthesis -root_buf $tree_cell -buf_list $tree_cell -sink_clustering_enable
 set_dont_use [get_lib_cells $tree_cell]
 set cts_seconds [expr {[clock seconds] - $cts_start}]
+set upper {}
+foreach tap $register_taps {
+  set net [[$tap findITerm A] getNet]
+  while {$net ne $port_net} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      error "cts: no driver above [$tap getName]"
+    }
+    dict set upper [$driver getName] 1
+    set net [[$driver findITerm A] getNet]
+  }
+  [$tap findITerm A] disconnect
+}
+foreach name [dict keys $upper] {
+  set inst [$block findInst $name]
+  set output [[$inst findITerm Y] getNet]
+  odb::dbInst_destroy $inst
+  if {[llength [$output getITerms]] == 0} {
+    odb::dbNet_destroy $output
+  }
+}
+puts "cts: [dict size $upper] buffers between the port and the register taps removed"
 
 # TRUNKS
 # A trunk runs from its port to the spine's middle row and along it to the farthest slice
 # column, with repeaters at equal spacing. Each column's tap stands on the row below its two
-# slice pins and takes the trunk net that passes it. The register tap takes the net that passes
-# its centroid. Nearer taps are later given delay to meet the farthest column.
+# slice pins and takes the trunk net that passes it. Each register tap takes the net that
+# passes its centroid. Nearer taps are later given delay to meet the farthest column.
 proc build_trunk {clock pins row_y} {
   global repeater_spacing trunk_cell tap_cell block
   set port [$block findBTerm $clock]
@@ -247,22 +295,33 @@ proc build_trunk {clock pins row_y} {
 
 lassign [build_trunk clk_core [dict get $slice_pins clk_core] $spine_middle] core_nets core_taps \
   port_x rise step
-set segment [expr {min([llength $core_nets] - 1, int(($rise + abs($register_x - $port_x)) / $step))}]
-[$register_tap findITerm A] disconnect
-[$register_tap findITerm A] connect [lindex $core_nets $segment]
+foreach tap $register_taps {
+  set register_x [dict get $register_xs [$tap getName]]
+  set segment [expr {min([llength $core_nets] - 1, int(($rise + abs($register_x - $port_x)) / $step))}]
+  [$tap findITerm A] connect [lindex $core_nets $segment]
+}
 
 # The egress clock reaches only the slices. Its trunk runs along the row of its port, at the
 # spine's west end.
 set box [[lindex [[$block findBTerm clk_egress] getBPins] 0] getBBox]
-build_trunk clk_egress [dict get $slice_pins clk_egress] [expr {([$box yMin] + [$box yMax]) / 2}]
+set egress_nets [lindex [build_trunk clk_egress [dict get $slice_pins clk_egress] \
+                           [expr {([$box yMin] + [$box yMax]) / 2}]] 0]
 
-# NON-DEFAULT RULE
-# Double width and spacing on every trunk net. The register tap's net is short and left to the
-# tree builder's own rule.
+# CLOCK NETS FOR THE ROUTER
+# Only the nets between trunk repeaters are routed as clock nets, held to M6 and M7, with double
+# width and spacing. Every other net of the clock trees routes among the signals with no rule.
+# Held to M6 and M7 as well, the global route did not converge in 30 minutes: the clk_egress
+# port and the slices' clock pins lie on M4 and M5, below the range, and the allocator's 128
+# gated trees, with the tree builder's double-width rule, crowded M6 and M7 over the allocator.
+# The trunk on M4 reached column 3 at 331.3 ps, on M6 and M7 at 276.0 ps (run 20, global route).
 create_ndr -name clock_trunk -width *2 -spacing *2
-foreach net $trunk_nets {
-  if {$net ne $register_net} {
+set repeater_nets [list {*}$core_nets {*}$egress_nets]
+foreach net [$block getNets] {
+  if {$net in $repeater_nets} {
     assign_ndr -ndr clock_trunk -net [$net getName]
+  } elseif {[$net getSigType] eq "CLOCK"} {
+    $net setSigType SIGNAL
+    $net setNonDefaultRule NULL
   }
 }
 
@@ -276,8 +335,16 @@ foreach inst $trunk_cells {
 # CLOCK ARRIVALS
 # The late arrival of the rising edge at a clock pin, for each corner. The SDC gives no source
 # latency, so this is the insertion delay from the port.
+# Arrivals are taken on global-route parasitics. On a placement estimate that took every clock
+# wire on M6 and M7, the routed arrivals came out 15 to 107 ps later (run 17), since the router
+# put the trunks on M4 and the register tree's leaf nets on M2 to M4. The delay chains are
+# routed again incrementally each time the balance changes them, with congestion allowed, since
+# the next stage routes every net again from the start.
 set_propagated_clock [all_clocks]
-estimate_parasitics -placement
+set route_start [clock seconds]
+global_route -congestion_iterations 50
+estimate_parasitics -global_routing
+set route_seconds [expr {[clock seconds] - $route_start}]
 
 proc arrivals {pin} {
   set found {}
@@ -309,28 +376,69 @@ foreach pin [sta::all_registers -clock_pins] {
   }
 }
 
+# The top's registers under one register tap, found by walking the tree below it.
+set tap_cache {}
+proc tap_registers {tap} {
+  global registers tap_cache
+  if {[dict exists $tap_cache [$tap getName]]} {
+    return [dict get $tap_cache [$tap getName]]
+  }
+  set below {}
+  set nets [list [[$tap findITerm Y] getNet]]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set master [[$inst getMaster] getName]
+      if {[regexp {^(BUF|INV|ICG)} $master]} {
+        set output [expr {[string match ICG* $master] ? "GCLK" : "Y"}]
+        set next [[$inst findITerm $output] getNet]
+        if {$next ne "NULL"} {
+          lappend nets $next
+        }
+      } else {
+        dict set below [$inst getName] 1
+      }
+    }
+  }
+  set found {}
+  foreach pin $registers {
+    if {[dict exists $below [[sta::sta_to_db_inst [$pin instance]] getName]]} {
+      lappend found $pin
+    }
+  }
+  dict set tap_cache [$tap getName] $found
+  return $found
+}
+
 proc slice_pin {iterm} {
   get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
 }
 
 # BALANCE
-# Each slice column's tap and the register tap is a branch. A column counts at the mean of its
-# two slice pins plus the slice's insertion from the view, the register branch at the mean
-# arrival of the top's registers, both at SS. On each clock the latest branch sets the goal, and
-# every other branch gets a delay chain ahead of its tap to meet it.
+# Each slice column's tap and each register tap is a branch, counted at its latest register at
+# SS. A column counts at the mean of its two slice pins plus the slice's insertion from the
+# view, a register branch at the latest of the top's registers below its tap. On each clock the latest
+# branch sets the goal, and every other branch gets a delay chain ahead of its tap to meet it.
+# The latest registers are aligned, so the skew is the wider of the two spreads. Aligned on the
+# top's mean, the top's latest registers stood 34 ps after the slices' latest at the tree stage
+# of run 19, and the skew came to 119.2 ps against the limit of 100.
 # The egress clock's columns are left as the trunk reaches them. The slices' egress domains
 # exchange nothing, and the egress ports count from clk_egress at the die edge, so a delay
 # chain would only spend the output budget.
-set branches [dict create clk_core [list {*}$core_taps $register_tap]]
+set branches [dict create clk_core [list {*}$core_taps {*}$register_taps]]
 
 proc branch_arrivals {} {
-  global branches registers insertion register_tap
+  global branches registers insertion register_taps
   sta::worst_slack_cmd max
   set values {}
   dict for {clock taps} $branches {
     foreach tap $taps {
-      if {$tap eq $register_tap} {
-        set value [mean [lmap pin $registers {dict get [arrivals $pin] ss}]]
+      if {$tap in $register_taps} {
+        set value [tcl::mathfunc::max {*}[lmap pin [tap_registers $tap] {dict get [arrivals $pin] ss}]]
       } else {
         set value [mean [lmap iterm [[[$tap findITerm Y] getNet] getITerms] {
           if {[$iterm getInst] eq $tap} {
@@ -372,9 +480,7 @@ proc set_chain {tap elements} {
     $inst setPlacementStatus PLACED
     [$inst findITerm A] connect $net
     set net [odb::dbNet_create $block [$tap getName]_delay_${i}_out]
-    $net setSigType CLOCK
     [$inst findITerm Y] connect $net
-    assign_ndr -ndr clock_trunk -net [$net getName]
     lappend cells $inst
     incr i
   }
@@ -406,12 +512,14 @@ proc chain_elements {tap stages buffers {last ""}} {
 
 proc build_chains {} {
   global counts block
+  global_route -start_incremental
   dict for {name count} $counts {
     lassign $count stages buffers last
     set tap [$block findInst $name]
     set_chain $tap [chain_elements $tap $stages $buffers $last]
   }
-  estimate_parasitics -placement
+  global_route -end_incremental -allow_congestion
+  estimate_parasitics -global_routing
   return [branch_arrivals]
 }
 
@@ -436,7 +544,7 @@ dict for {clock taps} $branches {
   foreach tap $taps {
     dict set leaders [$tap getName] $leader
     set deficit [expr {[goal [$tap getName] $before] - [dict get $before [$tap getName]]}]
-    if {$deficit > 250} {
+    if {$deficit > 350} {
       error [format "cts: %s needs %.0f ps of delay to meet the latest branch of %s, more than a\
                      trunk should need. Check the slice views' clock pins." [$tap getName] $deficit $clock]
     }
@@ -483,49 +591,13 @@ dict for {name value} $balanced {
           [goal $name $balanced] $stages $buffers]
 }
 
-# The chains are placed and then held like the trunk. Their supply pins are tied first, since
-# global_connect leaves a dont_touch instance alone and the final stage's pass missed them.
-global_connect
-detailed_placement
-dict for {name chain} $chains {
-  foreach inst [lindex $chain 1] {
-    $inst setPlacementStatus FIRM
-    lappend trunk_cells $inst
-    lappend trunk_nets [[$inst findITerm Y] getNet]
-  }
-}
-set_dont_touch [get_cells [lmap inst $trunk_cells {$inst getName}]]
-set_dont_touch [get_nets [lmap net $trunk_nets {$net getName}]]
-
-# SCAN CHAINS BY CLOCK LEAF
-source flow/scripts/scan_stitch.tcl
-
-# REPAIR WITH THE TREE
-set sdc_file constraints/tdr_top.func.sdc
-source flow/scripts/tree_repair.tcl
-
-# DETAILED PLACEMENT
-detailed_placement
-check_placement -verbose
-estimate_parasitics -placement
-report_state cts "after repair"
-
-write_db $out/5_cts.odb
-
-# REPORTS
-foreach corner {ss ff} {
-  report_checks -path_delay max -scenes $corner -group_path_count 5 -fields {slew cap fanout} \
-    -digits 1 > $reports/5_cts_setup_$corner.rpt
-  report_checks -path_delay min -scenes $corner -group_path_count 5 -digits 1 \
-    > $reports/5_cts_hold_$corner.rpt
-}
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/5_cts_electrical.rpt
-
+# CLOCK REPORT
 set summary [open $reports/5_cts_clock.rpt w]
 if {$latency_missing} {
   puts $summary "The slice views carry no clock tree latency, so the slices were balanced against 0 inside.\n"
 }
-puts $summary "The slice's insertion is the view's clock tree path, scaled by the late derate $late_derate.\n"
+puts $summary "The slice's insertion is the view's clock tree path, scaled by the late derate $late_derate."
+puts $summary "Arrivals are on global-route parasitics, after the balance and before timing repair.\n"
 
 # Insertion counts from the port to a register: the top arrival at a slice pin plus the view's
 # insertion inside the slice. Skew runs from the earliest to the latest register, the slices'
@@ -587,6 +659,50 @@ foreach corner {ss ff} {
   puts $summary [format "%-6s registers %6.1f slices %6.1f" $corner $register_slew $slice_slew]
 }
 
+close $summary
+
+# The chains are placed and then held like the trunk. Their supply pins are tied first, since
+# global_connect leaves a dont_touch instance alone and the final stage's pass missed them.
+global_connect
+detailed_placement
+dict for {name chain} $chains {
+  foreach inst [lindex $chain 1] {
+    $inst setPlacementStatus FIRM
+    lappend trunk_cells $inst
+    lappend trunk_nets [[$inst findITerm Y] getNet]
+  }
+}
+set_dont_touch [get_cells [lmap inst $trunk_cells {$inst getName}]]
+set_dont_touch [get_nets [lmap net $trunk_nets {$net getName}]]
+
+# SCAN CHAINS BY CLOCK LEAF
+source flow/scripts/scan_stitch.tcl
+
+# REPAIR WITH THE TREE
+# The repair runs on the placement estimate, with clock wire on M6 and M7 as the trunk takes it.
+# The register trees read early on it, so the global route stage repairs again on its own route.
+set_wire_rc -clock -layers {M6 M7}
+set sdc_file constraints/tdr_top.func.sdc
+source flow/scripts/tree_repair.tcl
+
+# DETAILED PLACEMENT
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+report_state cts "after repair"
+
+write_db $out/5_cts.odb
+
+# REPORTS
+foreach corner {ss ff} {
+  report_checks -path_delay max -scenes $corner -group_path_count 5 -fields {slew cap fanout} \
+    -digits 1 > $reports/5_cts_setup_$corner.rpt
+  report_checks -path_delay min -scenes $corner -group_path_count 5 -digits 1 \
+    > $reports/5_cts_hold_$corner.rpt
+}
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/5_cts_electrical.rpt
+
+set summary [open $reports/5_cts_clock.rpt a]
 puts $summary "\ntiming (ps)"
 foreach line $timing_summary {
   puts $summary $line
@@ -626,7 +742,7 @@ puts $summary [format "clock buffers %d: trunks and taps %d, balance chains %d, 
                  $delay_buffers $tree_buffers]
 puts $summary "hold buffers $hold_buffers"
 puts $summary $area
-puts $summary "\nruntime: register tree $cts_seconds s, balance $balance_seconds s, repair $repair_seconds s,\
-               stage [expr {[clock seconds] - $stage_start}] s"
+puts $summary "\nruntime: register tree $cts_seconds s, global route $route_seconds s, balance $balance_seconds s,\
+               repair $repair_seconds s, stage [expr {[clock seconds] - $stage_start}] s"
 close $summary
 puts [exec cat $reports/5_cts_clock.rpt]

@@ -1,6 +1,8 @@
 set reports build/flow/tdr_top/reports
 set sdc_file constraints/tdr_top.func.sdc
 set top_layer M7
+# The trunks alone are clock nets at this level, held to M6 and M7 (see the tree stage).
+set clock_layers M6-M7
 set guides build/flow/tdr_top/6_groute.guide
 source flow/tdr_top/corners.tcl
 source flow/tdr_slice/summary.tcl

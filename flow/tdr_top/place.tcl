@@ -36,7 +36,10 @@ set_dont_use [get_lib_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7_75t_* *_ASAP
 remove_buffers
 
 # GLOBAL PLACEMENT
-global_placement -density 0.6
+# A target of 0.4 spreads the crossbar and allocator along the spine. At 0.6 they packed into two
+# clusters whose M2 demand the detailed router could not clear. Timing-driven mode keeps the
+# allocator's queues together.
+global_placement -timing_driven -density 0.4
 
 # INPUT PORT BUFFERS
 # Every input but the clocks gets a buffer beside its port. The resets and test controls run
@@ -137,8 +140,11 @@ global_connect
 # case analysis is lifted for the repair and set again for the report.
 # The slice views carry no slew limit on their pins, so long nets into the slices are cut by
 # length instead, at 200 um, a little above the 151 um that the resizer finds best.
+# After timing-driven placement the resizer keeps the driver list of its last pass until a repair
+# inserts buffers, so only a second repair reaches the port buffers and gates added since then.
 estimate_parasitics -placement
 unset_case_analysis [get_ports {scan_en test_mode}]
+repair_design -max_wire_length 200 -slew_margin 5
 repair_design -max_wire_length 200 -slew_margin 5
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 
