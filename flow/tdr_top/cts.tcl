@@ -454,7 +454,8 @@ proc branch_arrivals {} {
 }
 
 # A chain is a list of {master offset} from its input to the tap, each buffer on the tap's row
-# at that offset from the tap. Nets of the chain take the trunk's rule.
+# at that offset from the tap. Nets of the chain route as signals, leaving M6 and M7 to the
+# trunk.
 set chains {}
 proc set_chain {tap elements} {
   global block db chains
@@ -489,8 +490,8 @@ proc set_chain {tap elements} {
   dict set chains [$tap getName] [list $source $cells]
 }
 
-# The bulk of a chain is made of trunk stages that zigzag along the row, each driving 150 um of
-# trunk wire, so that it scales across corners like the trunk it stands in for. The stages lean
+# The bulk of a chain is made of trunk repeaters that zigzag along the row, each driving 150 um
+# of wire, so that it scales across corners more like the trunk than small cells do. The stages lean
 # toward the latest branch, along the trunk that feeds the tap, and the last one stands 150 um
 # from the tap. Small buffers at the tap make up the rest, and the last one's size is chosen to
 # bring the branch nearest the goal. Counts are corrected from the delay measured per stage.
