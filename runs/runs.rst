@@ -211,11 +211,11 @@ is built. Area is standard cells plus macros.
      - `Top on the routed slice <top_route.rst>`_
    * - 20
      - top
-     - trial: synthesis with the new chain order, timing-driven placement at 0.4, tree stage with trunks on M6 and M7 to the balance
-     - 0 at placement
+     - synthesis with the new chain order, timing-driven placement at 0.4, tree stage with the trunks on M6 and M7, global route
+     - -88.2 (global route, before repair)
+     - -8,677.6
+     - -14.2 (FF -58.2, ``eg_ready``)
      - 0
-     - not kept
-     - tree stage's global route converged (6 extra iterations)
      - not routed
-     -
+     - 173,353 (tree stage)
      - `Top clock tree on global-route parasitics <top_tree_trials.rst>`_

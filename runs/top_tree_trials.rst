@@ -6,10 +6,10 @@ Run 19 missed the clock targets in flat timing (insertion 698.1 ps against
 60 to 110 ps short of the routed arrivals (`Top on the routed slice
 <top_route.rst>`_). Run 20 rebuilt the top from synthesis with the new scan
 chain order and tried the next pass's placement and tree stage, in a folder
-of its own beside run 19's sign-off. It stopped inside the tree stage, so
-only the scan order and the scan outputs' port buffers went into the
-committed flow. The tree changes below are not committed: the balance did
-not hold its goal and the repair on global-route parasitics did not run.
+of its own beside run 19's sign-off, through global route. The placement and
+tree stage changes below are in the committed flow, except the repair on
+global-route parasitics, which did not run (the stage repairs on the
+placement estimate as before).
 
 What was tried
 --------------
@@ -28,7 +28,7 @@ What was tried
 - Only the nets between trunk repeaters are routed as clock nets, held to M6
   and M7 with the double-width rule. Every other clock net routes among the
   signals with no rule.
-- Timing repair after the tree runs on global-route parasitics.
+- Timing repair after the tree on global-route parasitics (not kept).
 
 Clock layers in global routing
 ------------------------------
@@ -102,6 +102,26 @@ to follow the chains' placement and the scan re-stitch incrementally, and
 in each of the three orders of estimate, incremental start and SDC read that
 were tried.
 
+Global route
+------------
+
+The global route stage of run 20 routes every net again from the start,
+with the trunks alone on M6 and M7. It converged with no overflow in 2 min
+(M2 at 25.5% of its derated capacity, M6 at 20.9%, M7 at 1.0%). Before its
+repair, against run 19 at the same point:
+
+::
+
+    global route, before repair       run 19       run 20
+    SS setup WNS (ps)                 -136.5        -88.2
+    SS setup TNS (ps)              -45,238.3     -8,677.6
+    SS hold WNS (ps)                   -47.7        -14.2
+    FF hold WNS (ps)                  -126.3        -58.2
+
+The FF hold miss is ``u_slice3/eg_ready`` again, and hold repair left it
+where it was (229 buffers, RSZ-0064), as in run 19. The setup repair had not
+finished when this record was written.
+
 For the next pass
 -----------------
 
@@ -111,8 +131,10 @@ For the next pass
 - Find how the balance chains slow the trunk, or give the early branches
   their delay some other way (a later tap point on the trunk, or small cells
   at the tap), so that column 3 stays the goal.
-- Take the tree stage's timing repair on placement parasitics again, or find
-  the order that keeps the estimator consistent after the re-stitch.
+- The tree stage's repair is back on the placement estimate, which reads
+  the register trees early and put in 1,675 hold buffers (647 in run 19).
+  An order that keeps the estimator consistent after the re-stitch would
+  let it repair on the route.
 - The split register taps were built as intended (three trees, 13 buffers
   above the taps removed). The group of 17 pins needs 290 ps of delay, so
   small groups may be better merged into their neighbor.

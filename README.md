@@ -27,9 +27,10 @@ budget at the die edge (-128.4 ps), hold on `eg_ready` at FF (-122.0 ps),
 slew in the crowded spine, the unfinished route, a top power grid whose via
 arrays break the kit's via-width rules and whose static drop is 2.72 to
 2.98% against 2.0%, and `clk_core` insertion and skew (698.1 and 185.9 ps
-against 595 and 100). A trial of the next pass (run 20,
-runs/top_tree_trials.rst) routed the trunks alone on M6 and M7, which brings
-the farthest slices' clock in 55 ps earlier.
+against 595 and 100). The next pass (run 20, through global route,
+runs/top_tree_trials.rst) routes the trunks alone on M6 and M7 and balances
+on global-route parasitics: insertion 620.7 ps and skew 96.9 ps at SS on the
+tree stage's route.
 
 ## Targets and results
 
@@ -50,8 +51,8 @@ the farthest slices' clock in 55 ps earlier.
 | slice routing and DRC | no violation | 0 router violations, DRC and LVS pass | slice `signoff`, run 15 |
 | slice IR drop | at most 1.0% | 0.37% (29.1 mW) | slice `signoff` |
 | clk_core insertion inside the slice | part of 595 ps | 232 to 298 ps at SS, skew 66 ps (extracted) | runs/slice_route_second.rst |
-| clk_core insertion, top port to every register | at most 595 ps | 698.1 ps at SS (extracted at both levels) | flat timing, run 19, runs/top_route.rst |
-| clk_core skew across slices and top | at most 100 ps | 185.9 ps at SS | flat timing, run 19 |
+| clk_core insertion, top port to every register | at most 595 ps | 698.1 ps at SS (extracted at both levels); 620.7 ps on run 20's tree stage, global-route estimate with the slice views | flat timing, run 19, runs/top_route.rst; run 20, runs/top_tree_trials.rst |
+| clk_core skew across slices and top | at most 100 ps | 185.9 ps at SS; 96.9 ps on run 20's tree stage (same estimate) | flat timing, run 19; run 20 |
 | setup and hold inside the die, flat | no violation | SS setup -60.6 ps (one scan hop from slice 3 to slice 4, timed in the functional mode), hold +17.6 ps; FF hold -11.7 ps (allocator decode to count gates), shift -0.2 ps (inside a slice) | flat timing, run 19 |
 | egress ports at the top | 450 ps at the die edge | output setup -128.4 ps at SS (`eg3_valid`), hold -122.0 ps at FF (`eg2_ready`) | top `signoff`, run 19 |
 | slice utilization | 53% at RTL freeze | 53.3% at the floorplan, 57.6% routed | runs/rtl_freeze.rst, slice `signoff` |
@@ -121,16 +122,14 @@ models.
   The density changes with the tree stage below (runs/top_route.rst,
   runs/top_tree_trials.rst).
 - clk_core insertion (698.1 ps) and skew (185.9 ps) at SS in flat timing of
-  run 19 miss 595 and 100 ps. The router put the trunk on M4, where it runs
-  at about 0.4 ps per um. Held to M6 and M7 with every upper clock net, the
-  global route did not converge (the clock ports' and slices' pins lie below
-  M6, and the allocator's 128 gated trees crowd M6 and M7). With the trunks
-  alone as clock nets and the tree builder's rule taken off the rest, it
-  converges as before and column 3's slices see the clock at 276.0 ps
-  instead of 331.3 ps, inside the limit once the slice's 283.6 ps is added.
-  The balance chains still slow the trunk by an unexplained 46 ps, and the
-  tree stage's repair on global-route parasitics stopped on EST-0104
-  (runs/top_tree_trials.rst, run 20).
+  run 19 miss 595 and 100 ps. The router had put the trunk on M4, where it
+  runs at about 0.4 ps per um. The tree stage now routes the trunks alone as
+  clock nets on M6 and M7 (holding every upper clock net there did not
+  converge), takes the tree builder's rule off the other clock nets, splits
+  the top's registers by column and balances on global-route parasitics. On
+  run 20's tree stage that gives 620.7 ps of insertion and 96.9 ps of skew
+  at SS. Column 3 alone would be at 559.5 ps, but the balance chains slow
+  the trunk by an unexplained 46 ps (runs/top_tree_trials.rst).
 - The egress ports count from the clock at the die edge at the top, where
   sign-off finds no egress register. The top's sign-off reads -128.4 ps at
   `eg3_valid` and -122.0 ps of hold at `eg2_ready` (FF) on run 19, which the
