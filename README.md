@@ -119,8 +119,9 @@ models.
   once the place script repairs a second time (after timing-driven placement
   the first repair skips the cells added since, `scan_en` among them): at 0.4
   setup +45.4 ps, and the global-route peak falls from 0.82 to 0.69 on M2.
-  The density changes with the tree stage below (runs/top_route.rst,
-  runs/top_tree_trials.rst).
+  The place script now places that way (run 20, whose global route has no
+  overflow). Whether the spine then routes in detail is not yet known
+  (runs/top_route.rst, runs/top_tree_trials.rst).
 - clk_core insertion (698.1 ps) and skew (185.9 ps) at SS in flat timing of
   run 19 miss 595 and 100 ps. The router had put the trunk on M4, where it
   runs at about 0.4 ps per um. The tree stage now routes the trunks alone as
