@@ -192,6 +192,164 @@ route could not restore the routed nets from the database (GRT-0304), and
 detailed route then reported 5,973 connectivity breaks, so the attempt was
 stopped and run 21 stays as routed.
 
+Run 23
+------
+
+Run 21 left three misses: bank 1's write data at FF hold (-5.7 ps), the
+six Rect Only markers on the egress hub net, and the egress tree (157.4 ps).
+Run 23 was rebuilt from synthesis with four changes to the tree stage and
+one to the global route stage:
+
+- Each SRAM's clock buffer is fed from the net one level above its leaf's
+  driver and stands beside that driver, so that the SRAM no longer waits
+  behind the leaf (bank 1 was clocked at 257.1 ps in run 21).
+- A second buffer at the pin (``clkbuf_egress_middle``) feeds the egress
+  leaves that lie more than 20 um above the hub, so that the double-width
+  root net keeps two pins.
+- The hub is a single-width BUFx12f. Only the two-pin root net keeps the
+  ``clock_wide`` rule, which removes the joins that broke Rect Only.
+- ``eg_valid``'s three registers are clocked from the hub net.
+- Global route repairs hold with 10 ps more hold uncertainty at the SRAM
+  clock pins, to cover the typical-only SRAM views. Sign-off reads the SDC
+  alone.
+
+The stage scripts were run from synthesis to GDS
+(``make -f flow/tdr_slice/Makefile final``, detailed route on 12 threads):
+
+::
+
+    cts: clk_egress root at the pin, hub with 9 gates, 4 leaf buffers (3 fed from the pin)
+    cts: after repair ss setup wns 4.4 tns 0.0 hold wns 29.0 tns 0.0
+    cts: after repair ff setup wns 66.6 tns 0.0 hold wns 9.8 tns 0.0
+    route: after repair ss setup wns -2.3 tns -6.8 hold wns 29.3 tns 0.0
+    route: after repair ff setup wns 62.1 tns 0.0 hold wns 8.1 tns 0.0
+    route: detailed route took 1041 s
+    final: extracted ss setup wns 1.3 tns 0.0 hold wns 29.5 tns 0.0
+    final: extracted ff setup wns 63.4 tns 0.0 hold wns 3.8 tns 0.0
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure, extracted
+     - run 21
+     - run 23
+   * - clk_core at SS, earliest to latest register (ps)
+     - 186.9 to 221.5 (34.6)
+     - 186.9 to 225.9 (39.0)
+   * - clk_core at FF (ps)
+     - 118.8 to 153.5
+     - 118.9 to 156.9
+   * - SRAM clock pins at SS (ps)
+     - up to 257.1 (bank 1)
+     - 182.0 to 220.2
+   * - clk_egress at SS (ps)
+     - 125.9 to 157.4
+     - 79.0 to 153.8
+   * - SS setup, worst (ps)
+     - 0.0
+     - +1.3
+   * - FF hold, worst (ps)
+     - -5.7 (write data into bank 1)
+     - +3.8
+   * - clock buffers, hold buffers
+     - 258, 1,701
+     - 259, 1,597
+   * - detailed route
+     - 4,113 s, 6 violations
+     - 1,041 s, 0 violations
+   * - SLVT share
+     - 2.7%
+     - 2.7%
+
+``make slice-clock-check`` on run 23::
+
+    pass  clk_core insertion at SS 225.9 ps, at most 240.0 (10283 registers)
+    pass  clk_core spread at SS 39.0 ps (186.9 to 225.9), at most 40.0
+    FAIL  clk_egress insertion at SS 153.8 ps, at most 110.0 (182 registers)
+
+The SRAM clocks now lie inside the registers' range, bank 1's hold miss is
+gone, and the route is clean. The detailed route took a quarter of run 21's
+time on a faster machine, so the two times do not compare.
+
+Egress tree
+~~~~~~~~~~~
+
+Before run 23, the egress topology was tried at the tree stage on an
+earlier placement of the same netlist and scripts, made on another machine
+(latest register at SS, late derate, placement estimate). Run 23's own
+tree stage read 149.4 ps with the committed topology, 12 ps more than the
+same topology there.
+
+.. list-table::
+   :header-rows: 1
+
+   * - egress topology
+     - latest register (ps)
+   * - run 21's tree (root at the pin, double-width hub on the outer edge)
+     - 140.2
+   * - the middle leaves on the root net
+     - 131.1
+   * - no hub, the pin's buffer driving every gate
+     - 127.0
+   * - three buffers at the pin
+     - 156.7
+   * - second buffer at the pin for the middle leaves, BUFx24 hub
+     - 135.3
+   * - the same with a BUFx12f hub
+     - 130.6
+   * - the same with ``eg_valid``'s registers on the hub (committed)
+     - 137.2
+   * - no hub, double-width rule on every egress clock net
+     - 103.3
+
+Only the last meets 110 ps, and it puts the double-width rule on a net of
+13 pins. Every metal layer of the kit's LEF carries the Rect Only rule, and
+run 21's six markers came from such joins on a net of nine, so it was not
+taken. The rest stay between 127 and 157 ps because the clock pin lies on
+the spine side while the egress gates and registers sit on the outer edge
+beside the ``eg`` pins. The clock crosses about 120 um of the slice before
+the gates, and the gate and one leaf level follow. Three topologies (run 15's
+stock tree, run 21's hub and run 23's split root) have now missed the budget
+by 44 to 97 ps, and the miss stands in signoff/pending with run 23's
+153.8 ps.
+
+Sign-off of run 23
+~~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/tdr_slice.toml --record -j 8`` on run 23 ended
+SIGNOFF FAIL with 23 checks passed (equiv, lvs, gatesim 24 of 24, bench,
+coverage, power 31.0 mW, ir, sdc, constrained, exceptions among them).
+Setup was met by 0.4 ps at ``eg_data[50]`` and FF hold by 3.8 ps. The
+failures:
+
+::
+
+    FAIL  drc          fail rule/M4.W.3: 2 of 'M4 vertical width may not be an even integer multiple of its minimum width' at (122.39, 3.28) in tdr_slice, (122.20, 3.28) in tdr_slice; stock blocks have none
+    FAIL  clocks       fail slew/func/TT: 62.145 ps (at most 60), u_reset_core_eg.local_q$_DFF_P_/CLK; 3 of 10465 pins over
+    FAIL  electrical   fail slew/func/SS: 69 pins over; worst u_egress.g_fifo[6].u_gate_entry.u_icg_clone8/SE 0.3811 ns (at most 0.32)
+    FAIL  routing      fail pending/*: nothing fails under the pending row tdr_slice:routing: remove the row
+    FAIL  slack        fail pending/hold/func/FF: nothing fails under the pending row tdr_slice:slack:hold/func/FF: remove the row
+
+The last two are the cleared misses of run 21, whose rows were removed. The
+other three have these causes, each fixed for run 24:
+
+- The egress root net at double width drew 48 nm of M4 at the pin, and the
+  kit's W.3 rules refuse an even multiple of the minimum width on M4 to M7.
+  The rule now asks for three times the width, and the top's trunk rule the
+  same.
+- ``eg_valid``'s three registers beside the pin were clocked from the hub on
+  the outer edge, so the hub net ran 120 um back to them. They now hang on
+  the second buffer at the pin.
+- The ``test_mode`` net reaches the 732 clock gates and their clones through
+  BUFx24 buffers of 100 loads each, sized on the placement estimate. Routed
+  on M2 and M3, one such net read 2.09 kohm in its pi model and 414 ps of
+  slew at the far gates, and the enable nets of the cloned FIFO entry gates
+  did the same at 333 ps. The global route stage now runs the electrical
+  repair on its own parasitics, with the scan and test inputs freed, ahead
+  of hold repair, at both levels.
+- The slice's hold repair at global route takes a 15 ps margin (10 before),
+  since run 23's FF hold fell to 3.8 ps after extraction.
+
 Not checked
 -----------
 

@@ -12,6 +12,17 @@ report_state route "global route"
 # REPAIR AT GLOBAL ROUTE
 # Hold first, with the delay cells as in the tree stage. Setup is mended only if it fails.
 global_route -start_incremental
+
+# ELECTRICAL REPAIR ON THE ROUTE
+# The test_mode and scan_en nets reach every clock gate. Sized on the placement estimate, a
+# BUFx24 driving 100 gates over 60 um read 2 kohm once routed on M2 and M3, and 414 ps of slew
+# at the gates (run 23). The nets are held constant in the functional mode, so the case analysis
+# is lifted while they are repaired.
+unset_case_analysis [get_ports {scan_en test_mode}]
+repair_design -slew_margin 10 -cap_margin 10
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+estimate_parasitics -global_routing
+
 set delay_cells [get_lib_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}]
 unset_dont_use $delay_cells
 # The SRAM views are typical only, and the write data's hold at FF fell a further 7 ps from this
@@ -21,7 +32,10 @@ set sram_clocks [get_pins -quiet -of_objects [get_cells -quiet -filter "ref_name
 if {[llength $sram_clocks]} {
   set_clock_uncertainty -hold 20 $sram_clocks
 }
-repair_timing -hold -hold_margin 10
+if {![info exists hold_margin]} {
+  set hold_margin 10
+}
+repair_timing -hold -hold_margin $hold_margin
 set_dont_use $delay_cells
 if {[sta::worst_slack_cmd max] < 0} {
   repair_timing -setup -setup_margin 5 -skip_vt_swap -skip_crit_vt_swap

@@ -313,17 +313,20 @@ if {$middle_taps} {
   odb::dbNet_destroy $middle_net
   odb::dbInst_destroy $middle
 }
-# The root net carries the egress clock 120 um down from the pin, so it routes at double width.
-# The hub net (the gates' 56 um row along the outer edge) routes at single width: at double width
-# its M5 joins left six Rect Only violations in run 21's detailed route.
-create_ndr -name clock_wide -width *2 -spacing *2
+# The root net carries the egress clock 120 um down from the pin, so it routes wide. The kit's
+# W.3 rules refuse an even multiple of the minimum width on M4 to M7 (run 23 had two M4.W.3
+# markers at double width), so it is three times as wide. The hub net (the gates' 56 um row along
+# the outer edge) routes at single width: at double width its M5 joins left six Rect Only
+# violations in run 21's detailed route.
+create_ndr -name clock_wide -width *3 -spacing *2
 assign_ndr -ndr clock_wide -net [$root_net getName]
 global_connect
 puts "cts: clk_egress root at the pin, hub with [llength $egress_gates] gates, $leaf_count leaf buffers ($middle_taps fed from the pin)"
 
 # eg_valid's register and the two synchronizers gating it sit beside the pin and have 140 ps to
-# it. On a leaf they missed that by 4.9 ps at the first global route of run 23, so they are
-# clocked by the hub, one level earlier.
+# it. On a leaf they missed that by 4.9 ps at a first global route, and on the hub, whose net then
+# ran 120 um back to the pin, their clock slew was 62 ps at TT against 60 (run 23). They are
+# clocked by the second buffer at the pin where there is one.
 set valid_registers {}
 foreach path [find_timing_paths -to [get_ports eg_valid] -path_delay max -group_path_count 20 \
                 -endpoint_path_count 20 -unique_paths_to_endpoint] {
@@ -333,10 +336,11 @@ set valid_registers [lsort -unique $valid_registers]
 if {[llength $valid_registers] != 3} {
   error "cts: eg_valid reads [llength $valid_registers] registers, expected its own and two synchronizers"
 }
+set valid_net [expr {$middle_taps ? $middle_net : $hub_net}]
 foreach name $valid_registers {
   set iterm [[$block findInst $name] findITerm CLK]
   $iterm disconnect
-  $iterm connect $hub_net
+  $iterm connect $valid_net
 }
 
 # LEAF BALANCE

@@ -2,6 +2,9 @@ set reports build/flow/tdr_slice/reports
 set sdc_file constraints/tdr_slice.func.sdc
 set top_layer M6
 set guides build/flow/tdr_slice/7_groute.guide
+# Run 23 ended at +3.8 ps of FF hold after extraction, and a slice's hold reads 4 to 6 ps worse in
+# flat timing than alone.
+set hold_margin 15
 source flow/tdr_slice/corners.tcl
 source flow/tdr_slice/summary.tcl
 read_db build/flow/tdr_slice/6_cts.odb

@@ -90,11 +90,15 @@ $(OUT)/5_cts.odb: $(OUT)/cts.sum
 SLICE_GDS := $(ROOT)/build/flow/tdr_slice/8_final.gds
 
 $(OUT)/groute.sum: FORCE $(OUT)/5_cts.odb
-	$(call stamp,$(OUT)/5_cts.odb $(FLOW_DIR)/groute.tcl $(ROOT)/flow/scripts/global_route.tcl $(ROOT)/flow/scripts/route_layers.tcl \
+	$(call stamp,$(OUT)/5_cts.odb $(FLOW_DIR)/groute.tcl $(FLOW_DIR)/groute_shift.tcl $(FLOW_DIR)/groute_check.tcl $(ROOT)/flow/scripts/global_route.tcl $(ROOT)/flow/scripts/route_layers.tcl \
 	  $(FLOW_DIR)/corners.tcl $(ROOT)/flow/tdr_slice/summary.tcl $(SDC_FILE))
 
+# Functional repair first, then hold in shift mode, then functional setup again, each in a
+# session of its own so that each reads its mode's SDC alone.
 $(OUT)/6_groute.odb: $(OUT)/groute.sum
 	$(OPENROAD) $(FLOW_DIR)/groute.tcl 2>&1 | tee $(LOGS)/6_groute.log
+	$(OPENROAD) $(FLOW_DIR)/groute_shift.tcl 2>&1 | tee $(LOGS)/6_groute_shift.log
+	$(OPENROAD) $(FLOW_DIR)/groute_check.tcl 2>&1 | tee $(LOGS)/6_groute_check.log
 
 # The first pass stops detailed routing after its first iteration (ROUTE_END_ITERATION=0).
 ROUTE_END_ITERATION ?=

@@ -418,12 +418,13 @@ foreach side {west east} {
 
 # CLOCK NETS FOR THE ROUTER
 # Only the nets between trunk and H-tree buffers are routed as clock nets, held to M6 and M7,
-# with double width and spacing. Every other net of the clock trees routes among the signals
+# at three times the minimum width and double spacing. The kit's M6.W.3 and M7.W.3 rules refuse
+# a width that is an even multiple of the minimum. Every other net of the clock trees routes among the signals
 # with no rule. The port nets and the nets into the slices stay signals, because the egress port
 # and the slices' clock pins lie on M4 and M5 below the range. Held to M6 and M7 as well, the
 # allocator's 128 gated trees, with the tree builder's double-width rule, crowded M6 and M7 over
 # the allocator and the global route did not converge in 30 minutes (run 20).
-create_ndr -name clock_trunk -width *2 -spacing *2
+create_ndr -name clock_trunk -width *3 -spacing *2
 foreach net [$block getNets] {
   if {$net in $trunk_nets} {
     assign_ndr -ndr clock_trunk -net [$net getName]

@@ -10,4 +10,4 @@ read_db build/flow/tdr_top/5_cts.odb
 
 source flow/scripts/global_route.tcl
 
-write_db build/flow/tdr_top/6_groute.odb
+write_db build/flow/tdr_top/6_groute_func.odb
