@@ -8,7 +8,7 @@ SLICE_OUT := build/flow/tdr_slice
 TOP_OUT := build/flow/tdr_top
 OPENROAD := openroad -exit -no_init -threads 4
 
-.PHONY: check model-tests designs bench mutants coverage place-slice place-top early \
+.PHONY: check model-tests designs bench mutants coverage latency-fault place-slice place-top early \
         floorplan-check floorplan-check-fault top-check top-check-fault scan-check four-state \
         slice-clock-check slice-clock-check-fault \
         four-state-fault model final-slice final-top signoff floorplan-check-final top-check-final scan-check-final scan-check-top-fault flat-timing flat-timing-fault bumps clean \
@@ -36,6 +36,11 @@ mutants:
 
 coverage:
 	signoff run signoff/tdr_top.toml --only coverage
+
+# The bench must refuse a copy of the RTL whose first grant comes a cycle late. It builds the
+# bench twice in Verilator (about a minute on four cores), so it runs outside CI.
+latency-fault:
+	python3 tests/latency_fault.py --work build/latency_fault
 
 # Protocol models run outside CI (rumur)
 model:
