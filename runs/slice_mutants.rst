@@ -94,32 +94,176 @@ Result of ``signoff run signoff/tdr_slice.toml --only mutants`` after the
 change: all-modules draw 27 of 30 (bar 85%), control draw 15 of 20 (75%,
 bar 70%). Both pass, and the pending row for the control draw is removed.
 
-The remaining survivors were read, and each was run through all twelve bench
-runs in a scratch copy with counters on the mutated signal:
-
-- 97 (retire slot loaded on the wrong cycles) could only matter if a retire
-  were due on two cycles in a row. It never is, because the FIFO holds 16
-  entries, a descriptor takes 17, and the synchronized read pointer moves at
-  most two entries a core cycle.
-- 98 (open-descriptor full flag ignored): the list never reaches four, which
-  would need 18 entries in a 16-entry FIFO. The counter never saw it full.
-- 102 (restart request ignores the acknowledgment) differs for about six
-  cycles in ``egress_reset``, with the same port outcome. It would show only
-  with an egress reset shorter than the specified minimum.
-- 103 (acknowledgment resets to 1) gives a pulse of one or two cycles right
-  after a core reset, when no descriptor can yet reach the egress.
-- 8 (request synchronizer ignores reset): its output is 0 from the second
-  edge of any reset, and every reader is itself in reset then.
-- 101 and 18 change only which ready token a crossbar source offers next.
-  The specification leaves that order free, and the workload figure moved
-  from 30.98 to 30.92 and 31.04 cycles per token.
-- 5 (one clock gate's test enable held low) shows only in scan shift, which
-  the RTL bench does not model. The scan shift check of the final netlist
-  covers the chains.
-
-These are equivalent at the ports under legal input, as far as this reading
-and the counters go. No proof was run.
+The remaining survivors were first read and run with counters on the mutated
+signals, which is not a proof. They are taken up again below.
 
 The bench now simulates 99.3 us in its twelve runs (96.2 us before) and took
 about 36 s of CPU on the loaded machine. The plan's 20 s bench budget was
 already exceeded before these cases.
+
+Survivors of the current draw
+-----------------------------
+
+The slice's draw was run again on the current RTL and bench with
+``signoff run signoff/tdr_slice.toml --only mutants -j 4 --out build/mutants_slice``
+(6.5 min on four cores):
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 390 s
+   all: 90 % (at least 85), 27 of 30 caught (1 others proved equivalent)
+   control: 75 % (at least 70), 15 of 20 caught (0 others proved equivalent)
+
+The same eight mutants survive, under the same numbers. Each is settled below
+by a proof from the RTL, or shown to change only what the interface leaves
+free. No RTL was changed, and no bench case was added, because none of the
+eight changes anything that a test written from the interface may reject.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - draw
+     - change
+     - outcome
+   * - 8
+     - all
+     - ``u_egress.u_sync_req``: second stage ignores the core reset
+     - no change at the ports
+   * - 97
+     - control
+     - ``u_egress``: ``retire_entry``, ``retire_slot`` and ``retire_batch`` load when ``retire_due`` is low
+     - no change at the ports
+   * - 98
+     - control
+     - ``u_egress``: ``new_ready`` ignores ``open_full``
+     - no change at the ports (the top's mutant 97, in `Survivors of the top's mutant draw <top_mutants.rst>`_)
+   * - 103
+     - control
+     - ``u_egress``: ``core_restart_ack`` resets to 1
+     - no change at the ports
+   * - 5
+     - all
+     - test enable of ``u_desc_queue.g_next[61].u_gate_next`` held low
+     - changes only register contents in test mode, which the interface leaves free
+   * - 18
+     - all
+     - ``u_xsrc``: ``pool`` always takes every candidate
+     - changes only the order of a source's transfers, which is free
+   * - 101
+     - control
+     - ``u_xsrc``: ``offer_after`` never loads
+     - changes only the order of a source's transfers, which is free
+   * - 102
+     - control
+     - ``u_egress``: the restart request no longer waits for the old acknowledgment to fall
+     - changes only the time of an egress restart after two close resets
+
+Mutant 8
+~~~~~~~~
+
+The mutant's ``req_sync`` takes ``stage1`` at every edge, also in reset. The
+original clears it there. ``stage1`` is cleared at every edge of a reset, so
+the two differ only in the cycle after the first edge of a core reset, when
+the mutant still shows the request from before the reset. The core reset is
+still asserted in that cycle (it lasts at least 16 cycles). Every register
+that reads ``req_sync`` through ``rewind`` or ``fetch_start`` either resets
+with priority, or is one of ``queue_read_dequeue``, ``queue_read_expert`` and
+``queue_read_entry``. Those three are read only with ``queue_read_valid``,
+which is in reset, and they load again with the ``fetch_start`` that sets it.
+``fifo_write`` also reads ``rewind``, but ``pair_pending`` and ``next_full``
+are already clear in that cycle, so no FIFO entry is written in either.
+
+Mutant 97
+~~~~~~~~~
+
+The retire registers are read only with ``retire_valid``, in the token store
+(reference counts, ``slot_drained`` and ``xd_credit_batch``) and in the
+descriptor queue (``entry_free``). ``retire_valid`` is unchanged. Let
+``retire_due`` be high in cycle T. Then it was low in T - 1, as shown below,
+so the mutant loaded ``open_entry[open_head]`` at the end of T - 1 and holds
+it through T, while the original loads it at the end of T. Both values are the
+same: ``open_head`` moves only on a retire, and the open list is written at
+``open_tail``, which is never ``open_head`` modulo 4 while the list holds
+between one and three entries.
+
+``retire_due`` is never high in two cycles in a row. It is set when the
+synchronized read pointer is 17 or more entries past ``retire_ptr``, and the
+distance is then at most 18, because the egress side takes at most one entry
+per ``clk_egress`` cycle and two of those fit in a core cycle. The retire adds
+17 to ``retire_ptr``, so in the next cycle the distance is at most 3. A rewind
+sets it to 0.
+
+Mutant 103
+~~~~~~~~~~
+
+With the mutant, ``core_restart_ack`` is 1 throughout a core reset and falls
+at the second edge after it. The egress side reads ``ack_sync`` only while
+``eg_stop`` or ``eg_restart_req`` is high, both of which ``rst_core_eg``
+clears. So the mutant acts only when ``rst_egress_n`` is low while the egress
+side leaves the core reset. The egress side then waits for the stale
+acknowledgment to fall before it raises its request, and its restart handshake
+ends a few cycles later than the original's, within about 12 core cycles of
+the end of the core reset in both. The core reset has emptied the block, and
+a rewind of an empty FIFO changes no pointer. The first descriptor can reach
+the egress side only after a token's 16 score flits (the top-k takes one
+every second cycle), its payload of 32 flits in staging and a crossbar
+transfer, which is more than 50 cycles after the reset ends. Until then
+``eg_valid`` is low in both.
+
+Mutant 5
+~~~~~~~~
+
+The clock gate's test enable is ``test_mode``, so with ``test_mode`` at 0 the
+mutant is the original. With ``test_mode`` at 1 and ``scan_en`` at 0, the
+original reloads link 61 of the descriptor lists on every edge and the mutant
+only on an append, as in the ``func`` mode. The interface lets data registers
+reload in test mode and requires ``rst_core_n`` before traffic in the ``func``
+mode. After that reset every list is empty, and a link is read (on a dequeue
+of an entry that is not its list's tail) only after the append that wrote it,
+so the value left from test mode is never read. During test mode the reset
+ports, ``ig_ready`` and ``eg_valid`` behave as the interface states in both,
+because none of them reads a link. What the mutant does change is scan shift
+in the netlist, which the RTL bench does not model and ``scan-check`` covers.
+
+Mutants 18 and 101
+~~~~~~~~~~~~~~~~~~
+
+Both change only ``pool``, from which ``pick_hot`` takes the lowest slot.
+With 18 the choice takes every ready token instead of those after the last one
+offered, and with 101 it always starts after slot 0. In both, ``pick_hot`` is
+still one ready slot, and it is zero exactly when no slot is ready, so the
+source offers a ready token in the same cycles as the original, in another
+order. The interface lets a source serve its ready tokens in any order
+(section "Crossbar (xs, xd)"), and slot decisions do not depend on it. Every run of
+both draws delivered every packet with these mutants in place. Whether a
+fixed order could hold one slot back for long under other traffic was not
+analysed, and the interface states no bound on that wait. The workload figure
+moved from 30.98 to 30.92 and 31.04 cycles per token with these mutants in
+the earlier counter runs.
+
+Mutant 102
+~~~~~~~~~~
+
+The mutant raises the egress restart request as soon as ``eg_stop`` is set,
+where the original first waits for the previous acknowledgment to fall. The
+two differ only when a second egress reset takes hold within about six egress
+cycles of the end of the first restart, before that acknowledgment has fallen.
+The request is then low for at least two egress cycles between the two
+resets, which is longer than a core period, so the core side still sees it
+fall, drops its acknowledgment and rewinds again. Content and order at the
+port are therefore the same. The rewind comes a few cycles earlier, and the
+FIFO refill can then be further ahead when the egress side leaves reset, so
+the first flits after the second restart can come earlier. The interface
+states no time for an egress restart, so no test written from it can reject
+this. ``egress_reset`` places such pairs with gaps of 1, 2, 4 and 8 egress
+cycles.
+
+What was run and what was not
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Both draws were run with the command above, on four cores. The proofs are
+reasoned from the RTL and were not run through a formal tool. The five
+survivors that change an order or a time the interface leaves free (the top's
+32, the slice's 5, 18, 101 and 102) stay as survivors within the bars. Each of
+them would need a rule in the interface before a test could catch it.

@@ -47,7 +47,7 @@ slice yet.
 | gate-level simulation, slice netlists | all runs pass | 24 of 24 (synthesized and final netlists) | slice `signoff --only gatesim` |
 | gate-level simulation, top netlists | all runs pass | 24 of 24 (synthesized and final netlists, run 19); run 17's final netlist had failed the workload (scan re-stitch fault, fixed) | top `signoff`, run 19 |
 | equivalence, final netlists to synthesis and RTL | proved | pass at both levels (top: 6 of 6, run 19) | `signoff` checks `equiv`, `rtl` |
-| mutants, top draw | 26 of 30, 14 of 20 in control | pass (2 of 2 items) | `make mutants` |
+| mutants, top draw | 26 of 30, 14 of 20 in control | 28 of 30; 18 of 20 in control | `make mutants`, runs/top_mutants.rst |
 | mutants, slice draw | 26 of 30, 14 of 20 in control | 27 of 30; 15 of 20 in control | slice `signoff --only mutants`, runs/slice_mutants.rst |
 | slice cells | about 22,000 (ceiling 44,000) | 34,490 at `CAND_DEPTH` 10 | slice synthesis, runs/slice_first_synthesis.rst |
 | top cells | about 18,000 (ceiling 36,000) | 21,980 plus 8 slices | top synthesis, runs/top_trial_placement.rst |
