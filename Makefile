@@ -8,7 +8,7 @@ SLICE_OUT := build/flow/tdr_slice
 TOP_OUT := build/flow/tdr_top
 OPENROAD := openroad -exit -no_init -threads 4
 
-.PHONY: check model-tests designs bench mutants coverage latency-fault place-slice place-top early \
+.PHONY: check model-tests designs bench mutants coverage latency-fault cq-last-proof place-slice place-top early \
         floorplan-check floorplan-check-fault top-check top-check-fault scan-check four-state \
         slice-clock-check slice-clock-check-fault \
         four-state-fault model final-slice final-top signoff floorplan-check-final top-check-final scan-check-final scan-check-top-fault flat-timing flat-timing-fault bumps clean \
@@ -41,6 +41,11 @@ coverage:
 # bench twice in Verilator (about a minute on four cores), so it runs outside CI.
 latency-fault:
 	python3 tests/latency_fault.py --work build/latency_fault
+
+# The top's mutant 31 changes cq_last only while cq_valid is low. The proof runs SymbiYosys on a
+# copy of the candidate store, and must also refuse the claim that the two never differ.
+cq-last-proof:
+	python3 tests/cq_last_proof.py --work build/cq_last_proof
 
 # Protocol models run outside CI (rumur)
 model:

@@ -64,6 +64,19 @@ In the top, slice 7's ``cq_last`` reaches only ``in_data`` of its allocator
 queue, which stores it in an entry only on ``push = in_valid & in_ready``,
 with ``in_valid`` being ``cq_valid``. The top never reads the differing value.
 
+``make cq-last-proof`` checks the first part with SymbiYosys. It puts the
+mutated register beside the original in a copy of ``tdr_cand_store`` (which
+reads ``cq_last`` nowhere), drops the store's own checks so that every input
+is free, and proves by k-induction that the two match whenever ``cq_valid`` is
+high after the first reset. The same run must fail the claim that they match
+in every cycle, which it does at step 3:
+
+.. code-block:: text
+
+   cq_last proof: while_valid: PASS
+   cq_last proof: every_cycle: FAIL
+   cq_last proof: PASS
+
 Mutant 91
 ---------
 
@@ -139,5 +152,5 @@ expert engines need it.
 What was not done
 -----------------
 
-The proofs above are reasoned from the RTL and were not run through a formal
-tool. No RTL was changed.
+Apart from the first part of mutant 31, the proofs above are reasoned from the
+RTL and were not run through a formal tool. No RTL was changed.
