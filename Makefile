@@ -8,13 +8,17 @@ SLICE_OUT := build/flow/tdr_slice
 TOP_OUT := build/flow/tdr_top
 OPENROAD := openroad -exit -no_init -threads 4
 
-.PHONY: check model-tests designs bench mutants coverage latency-fault cq-last-proof place-slice place-top early \
+.PHONY: check model-tests designs bench bench-slice bench-top mutants coverage latency-fault cq-last-proof place-slice \
+        place-top synth-top early early-slice early-top \
         floorplan-check floorplan-check-fault top-check top-check-fault scan-check four-state \
         slice-clock-check slice-clock-check-fault \
         four-state-fault model final-slice final-top signoff floorplan-check-final top-check-final scan-check-final scan-check-top-fault flat-timing flat-timing-fault bumps clean \
         kit kit-fault eco-frozen banned-check banned-check-fault
 
 # CI
+# The function checks and the slice flow share nothing but the sources, so CI runs them side by
+# side (make -j). Every sign-off run here gets a folder of its own, because a run empties its
+# folder first and refuses one that another run holds.
 check: model-tests designs four-state four-state-fault bench mutants coverage place-slice early \
        floorplan-check floorplan-check-fault
 
@@ -27,15 +31,19 @@ designs:
 	git diff --exit-code designs
 
 # FUNCTION
-bench:
-	signoff run signoff/tdr_slice.toml --only lock,design,bench
-	signoff run signoff/tdr_top.toml --only lock,design,bench
+bench: bench-slice bench-top
+
+bench-slice:
+	signoff run signoff/tdr_slice.toml --only lock,design,bench --out build/signoff/tdr_slice.bench
+
+bench-top:
+	signoff run signoff/tdr_top.toml --only lock,design,bench --out build/signoff/tdr_top.bench
 
 mutants:
-	signoff run signoff/tdr_top.toml --only mutants
+	signoff run signoff/tdr_top.toml --only mutants --out build/signoff/tdr_top.mutants
 
 coverage:
-	signoff run signoff/tdr_top.toml --only coverage
+	signoff run signoff/tdr_top.toml --only coverage --out build/signoff/tdr_top.coverage
 
 # The bench must refuse a copy of the RTL whose first grant comes a cycle late. It builds the
 # bench twice in Verilator (about a minute on four cores), so it runs outside CI.
@@ -65,9 +73,16 @@ place-top: final-slice
 final-top: final-slice
 	$(TOP) final
 
-early: place-slice
+early: early-slice early-top
+
+early-slice: place-slice
 	signoff run signoff/tdr_slice.toml --early $(SLICE_OUT)/5_place.odb
+
+# The top's synthesis takes the slice as a black box, so it runs beside the slice flow.
+synth-top:
 	$(TOP) synth
+
+early-top: synth-top
 	signoff run signoff/tdr_top.toml --early $(TOP_OUT)/1_synth.v
 
 # FLOORPLAN RULES

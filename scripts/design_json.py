@@ -65,5 +65,8 @@ outputs = {
                                    MACROS + ["tdr_slice"]),
     "designs/tdr_slice.json": design("tdr_slice", rtl(WRAPPERS + SLICE_UNITS), slice_bench, "flow/tdr_slice", MACROS),
 }
+# A file is written only when it changes, because CI's sign-off runs may be reading it meanwhile.
 for path, content in outputs.items():
-    (ROOT / path).write_text(json.dumps(content, indent=2) + "\n")
+    text = json.dumps(content, indent=2) + "\n"
+    if (ROOT / path).read_text() != text:
+        (ROOT / path).write_text(text)

@@ -81,14 +81,19 @@ model's tests, the design files, the four-state reset run and its fault case,
 the bench at both levels, the mutants and coverage through `signoff`, the slice flow
 through placement, `signoff --early` on both levels, and the floorplan rule
 check with its fault cases (a turned SRAM, an SLVT share of 26% and a core cut
-to 54% utilization). It took 35 minutes on a clean clone with an empty HOME,
-beside a running top flow.
+to 54% utilization). CI runs it as `make --jobs=6 --output-sync=target check`,
+with the function checks beside the slice flow. On a clean clone pinned to four
+cores that took 18.9 minutes, against 25.0 with the targets one after the
+other (runs/ci_time.rst).
 
 Other targets: `make model` runs the Murphi protocol models (needs Debian's
 `rumur`), `make place-top` places the top and `make top-check` holds it to the
 floorplan rules (`top-check-fault` refuses an unmirrored slice, a 12.058 um
 channel and a 26% SLVT share), `make scan-check` shifts a pattern through every
 scan chain of the placed slice, and `make coverage` runs the coverage check.
+`make latency-fault` shows the bench refusing an RTL copy whose first grant
+comes a cycle late (runs/first_grant_latency.rst), and `make cq-last-proof`
+runs the formal check of one surviving mutant (runs/top_mutants.rst).
 `make signoff` builds both levels to GDS, writes the top's bump points
 (`make bumps`), runs `signoff` on the slice and then the top, and runs the
 project's own scripts on the final databases: the four-state run, the scan
