@@ -259,11 +259,48 @@ states no time for an egress restart, so no test written from it can reject
 this. ``egress_reset`` places such pairs with gaps of 1, 2, 4 and 8 egress
 cycles.
 
+Port traces
+~~~~~~~~~~~
+
+As a check on the proofs, each survivor was run through the twelve bench runs
+beside the unmutated design, and every top output was compared at every edge
+of its clock, in the same way as for the top's draw (`Survivors of the top's
+mutant draw <top_mutants.rst>`_), against the tool's mutated netlist of this
+draw.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - runs with every port identical
+     - runs that differ
+   * - 8, 97, 98, 103
+     - 12 of 12
+     -
+   * - 5
+     - 12 of 12
+     -
+   * - 102
+     - 11 of 12
+     - ``egress_reset``, at ingress and egress
+   * - 18
+     - 2 of 12
+     - all but ``capacity`` and ``core_reset``
+   * - 101
+     - 4 of 12
+     - all but ``capacity``, ``core_reset``, ``one_slice`` and ``batch_mix``
+
+All runs passed. The four proved mutants leave every port unchanged. Mutant
+102 differs only in the run that places two egress resets close together,
+where the earlier restart also moves the ingress backpressure that follows,
+and 18 and 101 differ wherever a source has two ready tokens at once.
+
 What was run and what was not
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Both draws were run with the command above, on four cores. The proofs are
-reasoned from the RTL and were not run through a formal tool. The five
+reasoned from the RTL and were not run through a formal tool, and the port
+traces above are a check on them, not a proof. The five
 survivors that change an order or a time the interface leaves free (the top's
 32, the slice's 5, 18, 101 and 102) stay as survivors within the bars. Each of
 them would need a rule in the interface before a test could catch it.

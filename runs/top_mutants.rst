@@ -149,8 +149,37 @@ choice would check something the interface does not state, so this survivor
 stays. A start of the round robin after reset could be specified if the
 expert engines need it.
 
+Port traces
+-----------
+
+As a check on the proofs, each survivor was run through the twelve bench runs
+beside the unmutated design, and every top output was compared at every edge
+of its clock. The bench was copied to the build folder with a 64-bit hash of
+``igN_ready`` and ``scan_out`` at each ``clk_core`` edge and of ``egN_valid``,
+``egN_last`` and ``egN_data`` at each ``clk_egress`` edge. It was built with
+the tool's own command against the tool's mutated netlist of this draw, and
+each mutant was selected with ``+signoff_mutant``. The copy is not committed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - runs with every port identical
+   * - 31
+     - 12 of 12
+   * - 32
+     - 12 of 12
+   * - 91
+     - 12 of 12
+   * - 97
+     - 12 of 12
+
+Mutant 32 changes nothing in these runs, because none of them places an
+egress reset in the one cycle before the first fetch after ``rst_core_n``.
+
 What was not done
 -----------------
 
 Apart from the first part of mutant 31, the proofs above are reasoned from the
-RTL and were not run through a formal tool. No RTL was changed.
+RTL and were not run through a formal tool. The port traces are a check on
+them, limited to the twelve runs, and not a proof. No RTL was changed.
