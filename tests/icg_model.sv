@@ -1,4 +1,4 @@
-// Behavioural model of the kit's clock gate for the project's own Verilator benches.
+// Behavioural model of the kit's clock gate for the project's own simulations and proofs.
 module ICGx1_ASAP7_75t_R (
   output wire GCLK,
   input  wire CLK,
