@@ -350,6 +350,36 @@ other three have these causes, each fixed for run 24:
 - The slice's hold repair at global route takes a 15 ps margin (10 before),
   since run 23's FF hold fell to 3.8 ps after extraction.
 
+Run 24
+------
+
+Run 24 was rebuilt from the tree stage with the four fixes above:
+
+::
+
+    route: global route ss setup wns -8.5 tns -62.9 hold wns 32.3 tns 0.0
+    route: global route ff setup wns 40.9 tns 0.0 hold wns -6.6 tns -16.7
+    [INFO RSZ-0038] Inserted 18 buffers in 10 nets.
+    [INFO RSZ-0032] Inserted 3528 hold buffers.
+    route: after repair ss setup wns -7.9 tns -7.9 hold wns 32.2 tns 0.0
+    route: after repair ff setup wns 41.3 tns 0.0 hold wns 9.4 tns 0.0
+    route: detailed route took 1738 s
+    final: extracted ss setup wns 13.0 tns 0.0 hold wns 30.4 tns 0.0
+    final: extracted ff setup wns 72.7 tns 0.0 hold wns 7.9 tns 0.0
+
+The 15 ps margin took 3,528 hold buffers at global route against 187 at
+10 ps, since the tree stage leaves thousands of endpoints between 10 and
+15 ps. It raised the FF hold from 3.8 to 7.9 ps after extraction, for 4,941
+hold buffers in all and 3% more cell area (11,733 against 11,388 um2).
+
+Sign-off of run 24 passed the DRC (the M4.W.3 markers are gone) and the
+electrical check (the repair at global route buffered 10 nets), and failed
+on the clock slew at eg_valid's registers, now 155.0 ps at TT. We had read
+"beside the pin" in the tree stage's comment as the clock pin, and the
+registers sit beside the ``eg_valid`` pin on the outer edge, 116 um from the
+second buffer at the clock pin. They go back on the hub, and the hub becomes
+a BUFx16f for the slew of run 23 (run 25).
+
 Not checked
 -----------
 

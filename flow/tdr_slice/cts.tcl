@@ -260,11 +260,13 @@ set root_net [odb::dbNet_create $block clknet_egress_root]
 $root_net setSigType CLOCK
 [$root findITerm Y] connect $root_net
 
-# The hub stands at the centroid of the gates, on the outer side, and drives them and the leaf of
-# the free registers there. A BUFx12f loads the end of the root net less than a BUFx24 and gave
-# the latest gate 4.7 ps less on the tree stage's estimate (130.6 against 135.3 ps at SS).
+# The hub stands at the centroid of the gates, on the outer side, and drives them, the leaf of the
+# free registers there and eg_valid's registers. A BUFx24 there gave the latest gate 4.7 ps more
+# than a BUFx12f on the tree stage's estimate (135.3 against 130.6 ps at SS), since it loads the
+# end of the root net, but with the BUFx12f the clock slew at eg_valid's registers, 37 um west of
+# it, was 62 ps at TT against 60 (run 23). The BUFx16f lies between the two.
 lassign [group_centroid $egress_gates] hub_x hub_y
-set hub [add_clock_buffer $block BUFx12f_ASAP7_75t_SL clkbuf_egress_hub $hub_x $hub_y]
+set hub [add_clock_buffer $block BUFx16f_ASAP7_75t_SL clkbuf_egress_hub $hub_x $hub_y]
 set hub_net [odb::dbNet_create $block clknet_egress_hub]
 $hub_net setSigType CLOCK
 [$hub findITerm Y] connect $hub_net
@@ -323,10 +325,9 @@ assign_ndr -ndr clock_wide -net [$root_net getName]
 global_connect
 puts "cts: clk_egress root at the pin, hub with [llength $egress_gates] gates, $leaf_count leaf buffers ($middle_taps fed from the pin)"
 
-# eg_valid's register and the two synchronizers gating it sit beside the pin and have 140 ps to
-# it. On a leaf they missed that by 4.9 ps at a first global route, and on the hub, whose net then
-# ran 120 um back to the pin, their clock slew was 62 ps at TT against 60 (run 23). They are
-# clocked by the second buffer at the pin where there is one.
+# eg_valid's register and the two synchronizers gating it sit beside the eg_valid pin on the outer
+# edge and have 140 ps to it. On a leaf they missed that by 4.9 ps at a first global route, so they
+# are clocked by the hub, one level earlier.
 set valid_registers {}
 foreach path [find_timing_paths -to [get_ports eg_valid] -path_delay max -group_path_count 20 \
                 -endpoint_path_count 20 -unique_paths_to_endpoint] {
@@ -336,11 +337,10 @@ set valid_registers [lsort -unique $valid_registers]
 if {[llength $valid_registers] != 3} {
   error "cts: eg_valid reads [llength $valid_registers] registers, expected its own and two synchronizers"
 }
-set valid_net [expr {$middle_taps ? $middle_net : $hub_net}]
 foreach name $valid_registers {
   set iterm [[$block findInst $name] findITerm CLK]
   $iterm disconnect
-  $iterm connect $valid_net
+  $iterm connect $hub_net
 }
 
 # LEAF BALANCE
