@@ -239,3 +239,23 @@ is built. Area is standard cells plus macros.
      - not routed
      - 173,274 (tree stage)
      - `Top clock trees from the spine center <top_h_tree.rst>`_
+   * - 23
+     - slice
+     - synthesis to GDS with each SRAM clock one level up, a second egress buffer at the pin, single-width hub; full sign-off
+     - +1.3 extracted at SS (sign-off 0.4)
+     - 0.0
+     - 29.5 (FF 3.8)
+     - 0
+     - 0 router violations; sign-off 2 M4.W.3 markers on the double-width root
+     - 11,388 um2 cell area, 56%
+     - `Slice clock trees for the revised budget <slice_clock_tree.rst>`_
+   * - 24
+     - slice
+     - tree stage to GDS with a three-wide root rule, electrical repair at global route, 15 ps hold margin; full sign-off
+     - +13.0 extracted at SS
+     - 0.0
+     - 30.4 (FF 7.9)
+     - 0
+     - 0; sign-off DRC passes
+     - 11,733 um2 cell area, 58%
+     - `Slice clock trees for the revised budget <slice_clock_tree.rst>`_
