@@ -380,6 +380,41 @@ registers sit beside the ``eg_valid`` pin on the outer edge, 116 um from the
 second buffer at the clock pin. They go back on the hub, and the hub becomes
 a BUFx16f for the slew of run 23 (run 25).
 
+Run 25
+------
+
+Run 25 was rebuilt from the tree stage with eg_valid's registers back on
+the hub and the hub a BUFx16f:
+
+::
+
+    route: after repair ss setup wns -1.3 tns -4.8 hold wns 31.3 tns 0.0
+    route: after repair ff setup wns 62.3 tns 0.0 hold wns 10.3 tns 0.0
+    route: detailed route took 1782 s
+    final: extracted ss setup wns 2.4 tns 0.0 hold wns 31.0 tns 0.0
+    final: extracted ff setup wns 61.6 tns 0.0 hold wns -1.7 tns -3.2
+
+Sign-off passed the clocks check (the slew at eg_valid's registers is
+back under 60 ps at TT), DRC, routing, LVS, IR and power, and failed on two
+items:
+
+::
+
+    FAIL  electrical   fail port_buffers: 1 ports meet logic with no buffer or pad between: scan_in[3]
+    FAIL  slack        fail hold/func/FF: -0.001729 ns (at least 0), u_egress.eg_stop$_SDFF_PP0_/QN to u_egress.flit_index[4]$_SDFFE_PP0P_/D; 2 of 22130 endpoints miss
+
+The stitch after the tree hangs each chain's first flop on its scan_in
+port. Chain 3 now starts at ``u_egress.u_sync_ack.stage1`` beside the port,
+so no repair buffered that net (in run 24 the electrical repair at global
+route had). The tree stage now puts a buffer beside each scan_in port after
+the stitch.
+
+``eg_stop`` is clocked at 48.4 ps at FF and ``flit_index`` at 114.0 ps, so
+the path carries 66 ps of the egress tree's spread. Global route repaired it
+to +10.3 ps, and extraction took 12 ps off. The egress clock's hold is now
+repaired at global route with 25 ps of hold uncertainty (10 in the SDC),
+for run 27.
+
 Not checked
 -----------
 

@@ -32,6 +32,11 @@ set sram_clocks [get_pins -quiet -of_objects [get_cells -quiet -filter "ref_name
 if {[llength $sram_clocks]} {
   set_clock_uncertainty -hold 20 $sram_clocks
 }
+if {[info exists hold_uncertainty]} {
+  dict for {clock value} $hold_uncertainty {
+    set_clock_uncertainty -hold $value [get_clocks $clock]
+  }
+}
 if {![info exists hold_margin]} {
   set hold_margin 10
 }

@@ -427,6 +427,25 @@ detailed_placement
 # SCAN CHAINS BY CLOCK LEAF
 source flow/scripts/scan_stitch.tcl
 
+# SCAN INPUT BUFFERS
+# The stitch hangs each chain's first flop on its scan_in port, and a flop close to the port then
+# took no buffer from repair (run 25: scan_in[3] straight into a synchronizer's SI pin, which
+# sign-off's port check refuses). Each scan input gets a buffer of its own beside the port.
+foreach port [$block getBTerms] {
+  if {![regexp {^scan_in\[(\d+)\]$} [$port getName] -> index]} {
+    continue
+  }
+  set loads [lsearch -all -inline -not -exact [[$port getNet] getITerms] {}]
+  if {[llength $loads] == 1 && [string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+    continue
+  }
+  set box [[lindex [$port getBPins] 0] getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+  insert_buffer -buffer_cell BUFx4f_ASAP7_75t_L -net [get_nets [[$port getNet] getName]] -location [list $x $y] \
+    -buffer_name scan_in_${index}_buffer -net_name scan_in_${index}_buffered
+}
+
 # REPAIR WITH THE TREE
 set sdc_file constraints/tdr_slice.func.sdc
 source flow/scripts/tree_repair.tcl

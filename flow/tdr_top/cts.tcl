@@ -365,6 +365,20 @@ proc set_chain {root count} {
   }
   set cells [lrange $cells 0 0]
   [$root findITerm A] disconnect
+
+  # A group that is still late behind one buffer hangs on the center net itself.
+  if {$count == 0} {
+    foreach inst $cells {
+      set net [[$inst findITerm Y] getNet]
+      set trunk_cells [lsearch -all -inline -not -exact $trunk_cells $inst]
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $net
+    }
+    [$root findITerm A] connect $center_net
+    dict set chains $name {}
+    return
+  }
+
   set y [expr {$spine_middle - 6 * $dbu}]
   set root_x [lindex [$root getLocation] 0]
   if {![llength $cells]} {
@@ -588,6 +602,7 @@ foreach {n path} [ready_paths] {
 }
 
 set before_balance {}
+set buffer_delays {}
 set ready_cells {}
 for {set round 1} {$round <= 3} {incr round} {
   sta::worst_slack_cmd max
@@ -596,16 +611,24 @@ for {set round 1} {$round <= 3} {incr round} {
     set name [$root getName]
     set count [dict get $chain_lengths $name]
     set value [group_mean $name]
-    set chain_delay [expr {[dict get [arrivals [inst_pin $root A]] ss] - \
-                             [dict get [arrivals [inst_pin [lindex [dict get $chains $name] 0] A]] ss]}]
-    set per_buffer [expr {$chain_delay / $count}]
-    if {$per_buffer <= 0} {
-      error "cts: the chain ahead of $name adds no delay"
+    if {$count > 0} {
+      set chain_delay [expr {[dict get [arrivals [inst_pin $root A]] ss] - \
+                               [dict get [arrivals [inst_pin [lindex [dict get $chains $name] 0] A]] ss]}]
+      set per_buffer [expr {$chain_delay / $count}]
+      if {$per_buffer <= 0} {
+        error "cts: the chain ahead of $name adds no delay"
+      }
+      dict set buffer_delays $name $per_buffer
+    } else {
+      set per_buffer [dict get $buffer_delays $name]
     }
     if {$round == 1} {
       dict set before_balance $name [list $count $value]
     }
-    set next [expr {max(1, $count + round(($goal - $value) / $per_buffer))}]
+    # A chain of one buffer drives the whole way from the center to the root, so it is worth more
+    # than one buffer of a longer chain. The allocator's group read 56 ps late behind it on slice run
+    # 24's views, and a group goes to the center net when it is late by more than half that buffer.
+    set next [expr {max(0, $count + round(($goal - $value) / $per_buffer))}]
     puts [format "cts: round %d, %s mean %.1f ps against %.1f, %.1f ps a buffer, chain of %d" $round $name \
             $value $goal $per_buffer $next]
     if {$next != $count} {
