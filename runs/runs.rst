@@ -259,3 +259,13 @@ is built. Area is standard cells plus macros.
      - 0; sign-off DRC passes
      - 11,733 um2 cell area, 58%
      - `Slice clock trees for the revised budget <slice_clock_tree.rst>`_
+   * - 25
+     - slice
+     - tree stage to GDS with eg_valid's registers on a BUFx16f hub; full sign-off
+     - +2.4 extracted at SS
+     - 0.0
+     - 31.0 (FF -1.7, ``eg_stop`` to ``flit_index``)
+     - 0
+     - 0; sign-off DRC passes
+     - 11,734 um2 cell area, 58%
+     - `Slice clock trees for the revised budget <slice_clock_tree.rst>`_
