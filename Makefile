@@ -344,6 +344,7 @@ four-state-fault:
 SIGNOFF_SCRIPTS := four-state scan-check-final floorplan-check-final slice-clock-check top-check-final flat-timing
 
 signoff: final-top bumps
+	$(MAKE) --no-print-directory views
 	status=0; \
 	signoff run signoff/tdr_slice.toml || status=1; \
 	signoff run signoff/tdr_top.toml || status=1; \

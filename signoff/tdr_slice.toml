@@ -6,6 +6,12 @@ synth = "build/flow/tdr_slice/1_synth.v"
 odb = "build/flow/tdr_slice/8_final.odb"
 gds = "build/flow/tdr_slice/8_final.gds"
 
+# HAND-OFF VIEWS
+# The pin order table of the integration notes is generated from the final slice by make views.
+[[rebuilt]]
+committed = "doc/tdr_slice_pins.inc"
+built = "build/views/tdr_slice/tdr_slice_pins.inc"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/tdr_slice.func.sdc"]

@@ -430,7 +430,9 @@ source flow/scripts/scan_stitch.tcl
 # SCAN INPUT BUFFERS
 # The stitch hangs each chain's first flop on its scan_in port, and a flop close to the port then
 # took no buffer from repair (run 25: scan_in[3] straight into a synchronizer's SI pin, which
-# sign-off's port check refuses). Each scan input gets a buffer of its own beside the port.
+# sign-off's port check refuses). Each scan input gets a buffer of its own beside the port. The
+# resizer needs parasitics that include the stitch's new nets before it inserts.
+estimate_parasitics -placement
 foreach port [$block getBTerms] {
   if {![regexp {^scan_in\[(\d+)\]$} [$port getName] -> index]} {
     continue
