@@ -12,7 +12,7 @@ OPENROAD := openroad -exit -no_init -threads 4
         floorplan-check floorplan-check-fault top-check top-check-fault scan-check four-state \
         slice-clock-check slice-clock-check-fault \
         four-state-fault model final-slice final-top signoff floorplan-check-final top-check-final scan-check-final scan-check-top-fault flat-timing flat-timing-fault bumps clean \
-        kit kit-fault eco-frozen banned-check banned-check-fault
+        kit kit-fault eco-frozen eco-slice banned-check banned-check-fault
 
 # CI
 check: model-tests designs four-state four-state-fault bench mutants coverage place-slice early \
@@ -273,12 +273,24 @@ kit-fault: kit
 
 # ECO START
 # The ECO replaces each AOI and OAI gate of five or more inputs by other gates, so sign-off's
-# frozen placement excepts those instances of the first closure by name.
+# frozen placement excepts those instances of the first closure by name. The slice's list is
+# written by eco-slice from what its ECO removed and moved.
 eco-frozen: kit final-top
-	BANNED_LIST=$(KIT_OUT)/banned_cells.txt FROZEN_START=$(SLICE_OUT)/8_final.odb \
-	  FROZEN_TOML=signoff/tdr_slice_eco.frozen.toml $(OPENROAD) scripts/frozen_except.tcl
 	BANNED_LIST=$(KIT_OUT)/banned_cells.txt FROZEN_START=$(TOP_OUT)/7_final.odb \
 	  FROZEN_TOML=signoff/tdr_top_eco.frozen.toml $(OPENROAD) scripts/frozen_except.tcl
+
+# SLICE ECO
+# The late kit update applied to the first closure's routed slice, into build/eco/tdr_slice.
+# The stage reruns only when the start database, the variant's cells and RC or its scripts
+# change. Legalization moves the gates it adds and the cells it resizes, and the frozen excepts
+# are written from the start and the ECO's database.
+ECO_SLICE_OUT := build/eco/tdr_slice
+
+eco-slice: kit final-slice
+	$(MAKE) --no-print-directory -f eco/tdr_slice.mk final
+	BANNED_LIST=$(KIT_OUT)/banned_cells.txt FROZEN_START=$(SLICE_OUT)/8_final.odb \
+	  FROZEN_FINAL=$(ECO_SLICE_OUT)/8_final.odb FROZEN_TOML=signoff/tdr_slice_eco.frozen.toml \
+	  $(OPENROAD) scripts/frozen_except.tcl
 
 # BANNED CELLS
 # Both levels are counted, and the target fails at the end if either holds a banned instance.
@@ -288,6 +300,7 @@ BANNED_TOP_ODB ?= build/eco/tdr_top/7_final.odb
 banned-check: kit
 	status=0; \
 	for odb in $(BANNED_SLICE_ODB) $(BANNED_TOP_ODB); do \
+	  if [ ! -f $$odb ]; then echo "FAIL  $$odb does not exist"; status=1; continue; fi; \
 	  BANNED_LIST=$(KIT_OUT)/banned_cells.txt BANNED_ODB=$$odb $(OPENROAD) scripts/count_banned.tcl \
 	    > build/kit/banned_$$(basename $$odb .odb).log 2>&1 || status=1; \
 	  grep -v "^\[INFO\|^OpenROAD\|^Features\|^This\|^Components" build/kit/banned_$$(basename $$odb .odb).log; \
