@@ -283,11 +283,14 @@ eco-frozen: kit final-top
 # The late kit update applied to the first closure's routed slice, into build/eco/tdr_slice.
 # The stage reruns only when the start database, the variant's cells and RC or its scripts
 # change. Legalization moves the gates it adds and the cells it resizes, and the frozen excepts
-# are written from the start and the ECO's database.
+# are written from the start and the ECO's database. Sign-off reads the first synthesis with the
+# kit's TT views of the banned cells, which are written to build/eco/reference.
 ECO_SLICE_OUT := build/eco/tdr_slice
 
 eco-slice: kit final-slice
 	$(MAKE) --no-print-directory -f eco/tdr_slice.mk final
+	KIT_DIR=$(KIT_DIR) REFERENCE_OUT=build/eco/reference BANNED_LIST=$(KIT_OUT)/banned_cells.txt \
+	  tclsh eco/reference_views.tcl
 	BANNED_LIST=$(KIT_OUT)/banned_cells.txt FROZEN_START=$(SLICE_OUT)/8_final.odb \
 	  FROZEN_FINAL=$(ECO_SLICE_OUT)/8_final.odb FROZEN_TOML=signoff/tdr_slice_eco.frozen.toml \
 	  $(OPENROAD) scripts/frozen_except.tcl

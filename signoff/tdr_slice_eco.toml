@@ -9,12 +9,13 @@ gds = "build/eco/tdr_slice/8_final.gds"
 
 # FROZEN
 # The ECO starts from the first closure's routed slice. Its AOI and OAI gates of five or more
-# inputs are replaced by other gates, so those instances are excepted from placement by name
-# in the generated include. Every other cell, the SRAMs among them, stays where it was.
+# inputs are replaced by other gates, and legalization moves the cells that they and timing
+# repair resized, so the generated include excepts each start cell that the ECO removed or moved
+# by name. Every other cell, the SRAMs among them, stays where it was.
 [frozen]
 start = "build/flow/tdr_slice/8_final.odb"
 keep = ["pins", "pin_order", "outline", "placement"]
-reason = "AOI and OAI gates of five or more inputs are banned in every Vt by the late kit update, and no cell of another Vt takes their place"
+reason = "AOI and OAI gates of five or more inputs are banned in every Vt by the late kit update and are rebuilt from smaller gates, and the cells that the ECO resized are legalized beside their old places"
 
 # UPDATED KIT
 # The variant's cell views have no banned cell, so a banned instance fails the routing check's
@@ -34,12 +35,17 @@ lib = ["build/kit/asap7/lib/NLDM/asap7sc7p5t_*_LVT_SS_nldm_*",
        "build/kit/asap7/lib/NLDM/asap7sc7p5t_*_RVT_SS_nldm_*"]
 rcx = "build/kit/asap7/rcx_patterns.rules"
 
+# The logic checks read the first synthesis with the typical corner's cells, and it holds
+# AOI221x1 gates, which the variant has no view of. The kit's TT views of the banned cells are
+# added here alone, in libraries of their own that make eco-slice writes. The ECO's database
+# holds none of those cells, which make banned-check counts.
 [[corner]]
 name = "TT"
 role = "typical"
 lib = ["build/kit/asap7/lib/NLDM/asap7sc7p5t_*_LVT_TT_nldm_*",
        "build/kit/asap7/lib/NLDM/asap7sc7p5t_*_SLVT_TT_nldm_*",
        "build/kit/asap7/lib/NLDM/asap7sc7p5t_*_RVT_TT_nldm_*"]
+extra_lib = ["build/eco/reference/*_TT_nldm_*_banned.lib"]
 rcx = "build/kit/asap7/rcx_patterns.rules"
 
 [[corner]]
