@@ -183,7 +183,9 @@ foreach inst $slvt_cells {
 # A gate of five or more inputs is rebuilt from gates of four inputs at most. The group of
 # inputs that arrives last stays in the last gate (AOI211 for AOI221), and every other group of
 # two or three inputs is combined ahead of it by an AND gate (OR for an OAI gate), so the added
-# stage lies on the earlier inputs. Terms beyond what the last gate takes are merged first.
+# stage lies on the earlier inputs. Terms beyond what the last gate takes are merged first. The
+# last gate keeps the old instance's name, and the gates ahead and their nets get names of
+# their own, since the netlist reader refuses a cell and a net of the same name.
 proc library_cell {family vt drive} {
   set best ""
   set best_distance ""
@@ -288,7 +290,7 @@ foreach inst $complex_gates {
       continue
     }
     set net [odb::dbNet_create $block ${name}_term$count]
-    add_gate $block [library_cell $combine$size $vt lowest] ${name}_term$count $nets $net $x $y $orient
+    add_gate $block [library_cell $combine$size $vt lowest] ${name}_gate$count $nets $net $x $y $orient
     lappend terms [list $net $latest]
     incr count
   }
@@ -296,7 +298,7 @@ foreach inst $complex_gates {
   while {[llength $terms] > $limit} {
     set terms [lsort -real -index 1 $terms]
     set net [odb::dbNet_create $block ${name}_term$count]
-    add_gate $block [library_cell ${merge}2 $vt lowest] ${name}_term$count \
+    add_gate $block [library_cell ${merge}2 $vt lowest] ${name}_gate$count \
       [list [lindex $terms 0 0] [lindex $terms 1 0]] $net $x $y $orient
     set terms [linsert [lrange $terms 2 end] 0 [list $net [lindex $terms 1 1]]]
     incr count
@@ -349,7 +351,7 @@ assign_ndr -ndr clock_wide_odd -net clknet_egress_root
 # The repairs time the slice on its extraction. The resizer estimates nothing when no estimate
 # has been asked for, so the nets it adds carry their pin loads alone, and slew and capacitance
 # get 20% margins for them. A placement estimate was tried first: it read FF hold at -24.1 ps
-# where extraction reads +2.3 ps and asked for 484 hold buffers, against 26 on the extraction.
+# where extraction reads +2.3 ps, and hold repair added 484 delay cells, against 66 here.
 # The SRAM clock pins carry 10 ps more hold uncertainty while hold is repaired, as in the first
 # closure's global route stage. Sign-off reads the SDC alone.
 report_state eco "banned cells replaced"
