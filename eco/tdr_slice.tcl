@@ -149,16 +149,40 @@ foreach inst [$block getInsts] {
 puts "eco: [llength $slvt_cells] lowest-drive SLVT cells, [llength $complex_gates] AOI and OAI gates of five or more inputs"
 
 # LOWEST-DRIVE SLVT CELLS
-# Each takes its LVT twin in place, with the same footprint and pins, so its wires stay. Repair
-# below may size it up in SLVT again where the path needs it. The instance is made again under
-# its own name, because swapMaster crashes the timer on a master that has no Liberty view.
+# Each takes the next SLVT drive of its function, which keeps the speed that the first closure
+# chose SLVT for. Its LVT twin in place was tried first and left eg_data[20] 0.9 ps short of its
+# output budget at sign-off, and the resizer does not size that flop. A function with no
+# stronger SLVT drive takes its LVT twin. The instance is made again under its own name,
+# because swapMaster crashes the timer on a master that has no Liberty view.
+proc drive_strength {whole fraction} {
+  return [expr {($whole eq "" ? 0 : $whole) + ($fraction eq "" ? 0 : double("0.$fraction"))}]
+}
+
 foreach inst $slvt_cells {
   set name [$inst getName]
   set master [[$inst getMaster] getName]
-  set twin [$db findMaster [regsub {_SL$} $master _L]]
-  if {$twin eq "NULL" || ![llength [get_lib_cells -quiet */[$twin getName]]]
-      || [$twin getWidth] != [[$inst getMaster] getWidth]} {
-    error "eco: $name ($master) has no LVT twin of the same footprint"
+  if {![regexp {^([A-Z0-9]+)x(\d*)(?:p(\d+))?([A-Za-z]*)_ASAP7_75t_SL$} $master -> stem whole fraction suffix]} {
+    error "eco: $name ($master) has no drive strength in its name"
+  }
+  set drive [drive_strength $whole $fraction]
+  set best ""
+  foreach cell [get_lib_cells -quiet */${stem}x*_ASAP7_75t_SL] {
+    set other [get_name $cell]
+    if {[regexp "^${stem}x(\\d*)(?:p(\\d+))?${suffix}_ASAP7_75t_SL\$" $other -> other_whole other_fraction]
+        && [$db findMaster $other] ne "NULL"} {
+      set strength [drive_strength $other_whole $other_fraction]
+      if {$strength > $drive && ($best eq "" || $strength < $best_strength)} {
+        set best $other
+        set best_strength $strength
+      }
+    }
+  }
+  if {$best eq ""} {
+    set best [regsub {_SL$} $master _L]
+  }
+  set replacement [$db findMaster $best]
+  if {$replacement eq "NULL" || ![llength [get_lib_cells -quiet */$best]]} {
+    error "eco: $name ($master) has no allowed cell of its function"
   }
   set connections {}
   foreach iterm [$inst getITerms] {
@@ -169,14 +193,14 @@ foreach inst $slvt_cells {
   lassign [$inst getLocation] x y
   set orient [$inst getOrient]
   odb::dbInst_destroy $inst
-  set inst [odb::dbInst_create $block $twin $name]
+  set inst [odb::dbInst_create $block $replacement $name]
   foreach {pin net} $connections {
     [$inst findITerm $pin] connect $net
   }
   $inst setOrient $orient
   $inst setLocation $x $y
   $inst setPlacementStatus PLACED
-  puts "eco: $name $master as [$twin getName]"
+  puts "eco: $name $master as $best"
 }
 
 # AOI AND OAI GATES
@@ -195,7 +219,7 @@ proc library_cell {family vt drive} {
         || [[ord::get_db] findMaster $name] eq "NULL"} {
       continue
     }
-    set strength [expr {($whole eq "" ? 0 : $whole) + ($fraction eq "" ? 0 : double("0.$fraction"))}]
+    set strength [drive_strength $whole $fraction]
     set distance [expr {$drive eq "lowest" ? $strength : abs($strength - $drive)}]
     if {$best eq "" || $distance < $best_distance} {
       set best $name
@@ -245,7 +269,7 @@ foreach inst $complex_gates {
   if {![regexp {^(AOI|OAI)(\d+)x(\d*)(?:p(\d+))?_ASAP7_75t_([A-Z]+)$} $master -> kind digits whole fraction vt]} {
     error "eco: no rebuild for $name ($master)"
   }
-  set drive [expr {($whole eq "" ? 0 : $whole) + ($fraction eq "" ? 0 : double("0.$fraction"))}]
+  set drive [drive_strength $whole $fraction]
   set combine [expr {$kind eq "AOI" ? "AND" : "OR"}]
   set merge [expr {$kind eq "AOI" ? "OR" : "AND"}]
   lassign [$inst getLocation] x y
@@ -337,9 +361,22 @@ foreach bterm [$block getBTerms] {
 # EGRESS CLOCK HUB
 # Three registers at the west end of the egress hub net had 62.1 ps of clock slew at TT against
 # 60 ps in run 23's sign-off, and the variant's capacitance adds to it. The hub buffer is sized
-# up from BUFx12f to BUFx24, which is the one change to a clock cell.
+# up from BUFx12f to BUFx24, which is the one change to a clock cell. That left 60.05 ps at the
+# core reset synchronizer's output register, so the two reset synchronizer registers at that
+# end go from SDFHx4 to SDFHx3, whose clock pin loads the net 0.17 fF less, and are kept at
+# that size through repair.
 set hub [$block findInst clkbuf_egress_hub]
 $hub swapMaster [$db findMaster BUFx24_ASAP7_75t_SL]
+set held {}
+foreach name {u_reset_core_eg.local_q$_DFF_P_ u_reset_egress.local_q$_DFF_P_} {
+  set register [$block findInst $name]
+  if {$register eq "NULL" || [[$register getMaster] getName] ne "SDFHx4_ASAP7_75t_SL"} {
+    error "eco: $name is not an SDFHx4_ASAP7_75t_SL"
+  }
+  $register swapMaster [$db findMaster SDFHx3_ASAP7_75t_SL]
+  $register setDoNotTouch 1
+  lappend held $register
+}
 
 # The egress root net's double width left an M4 jog beside the hub's pin whose width is an even
 # multiple of the minimum (M4.W.3, two markers in run 23's sign-off). It is routed at three
@@ -374,6 +411,9 @@ set_clock_uncertainty -hold 20 $sram_clocks
 repair_timing -hold -hold_margin 10
 set_clock_uncertainty -hold 10 $sram_clocks
 set_dont_use $hold_cells
+foreach register $held {
+  $register setDoNotTouch 0
+}
 report_state eco "after repair"
 report_electrical "after repair"
 
