@@ -361,22 +361,23 @@ foreach bterm [$block getBTerms] {
 # EGRESS CLOCK HUB
 # Three registers at the west end of the egress hub net had 62.1 ps of clock slew at TT against
 # 60 ps in run 23's sign-off, and the variant's capacitance adds to it. The hub buffer is sized
-# up from BUFx12f to BUFx24, which is the one change to a clock cell. That left 60.05 ps at the
-# core reset synchronizer's output register, so the two reset synchronizer registers at that
-# end go from SDFHx4 to SDFHx3, whose clock pin loads the net 0.17 fF less, and are kept at
-# that size through repair.
+# up from BUFx12f to BUFx24, which is the one change to a clock cell, and is placed midway
+# between its westmost and eastmost loads (it stood at their centroid, 39 um from the west end
+# and 25 um from the east end). BUFx24 alone left 60.05 ps at the west end. Sizing the two reset
+# synchronizer registers there down to SDFHx3 was tried for their lighter clock pins, and cost
+# eg_valid's path 14 ps of setup.
 set hub [$block findInst clkbuf_egress_hub]
 $hub swapMaster [$db findMaster BUFx24_ASAP7_75t_SL]
-set held {}
-foreach name {u_reset_core_eg.local_q$_DFF_P_ u_reset_egress.local_q$_DFF_P_} {
-  set register [$block findInst $name]
-  if {$register eq "NULL" || [[$register getMaster] getName] ne "SDFHx4_ASAP7_75t_SL"} {
-    error "eco: $name is not an SDFHx4_ASAP7_75t_SL"
+set load_xs {}
+foreach iterm [[[$hub findITerm Y] getNet] getITerms] {
+  if {[$iterm isInputSignal]} {
+    lappend load_xs [lindex [$iterm getAvgXY] 1]
   }
-  $register swapMaster [$db findMaster SDFHx3_ASAP7_75t_SL]
-  $register setDoNotTouch 1
-  lappend held $register
 }
+lassign [$hub getLocation] hub_x hub_y
+set hub_x [expr {([tcl::mathfunc::min {*}$load_xs] + [tcl::mathfunc::max {*}$load_xs]) / 2}]
+$hub setLocation $hub_x $hub_y
+puts [format "eco: egress hub at %.2f um" [expr {double($hub_x) / [$block getDbUnitsPerMicron]}]]
 
 # The egress root net's double width left an M4 jog beside the hub's pin whose width is an even
 # multiple of the minimum (M4.W.3, two markers in run 23's sign-off). It is routed at three
@@ -411,9 +412,6 @@ set_clock_uncertainty -hold 20 $sram_clocks
 repair_timing -hold -hold_margin 10
 set_clock_uncertainty -hold 10 $sram_clocks
 set_dont_use $hold_cells
-foreach register $held {
-  $register setDoNotTouch 0
-}
 report_state eco "after repair"
 report_electrical "after repair"
 
