@@ -40,7 +40,7 @@ report_electrical "start"
 
 # LAYOUT RECORD
 # Each cell's master and place and each net's pins are kept before the changes, so that the
-# cells to legalize and the nets to route again are found by comparison afterwards.
+# cells to legalize and the nets that need new guides are found by comparison afterwards.
 proc layout_record {block} {
   set cells {}
   foreach inst [$block getInsts] {
@@ -61,7 +61,7 @@ proc net_pins {net} {
   return [lsort $pins]
 }
 
-# A master that differs only in its Vt suffix has the same footprint and pins, so its wires stay.
+# A master that differs only in its Vt suffix has the same footprint, so such a cell stays locked.
 proc layout_changes {record block} {
   lassign $record cells nets
   set changes {added {} removed {} swapped {} resized {} moved {} nets {}}
@@ -151,7 +151,7 @@ puts "eco: [llength $slvt_cells] lowest-drive SLVT cells, [llength $complex_gate
 # LOWEST-DRIVE SLVT CELLS
 # Each takes the next SLVT drive of its function, which keeps the speed that the first closure
 # chose SLVT for. Its LVT twin in place was tried first and left eg_data[20] 0.9 ps short of its
-# output budget at sign-off, and the resizer does not size that flop. A function with no
+# output budget at sign-off, which repair did not recover. A function with no
 # stronger SLVT drive takes its LVT twin. The instance is made again under its own name,
 # because swapMaster crashes the timer on a master that has no Liberty view.
 proc drive_strength {whole fraction} {
@@ -389,7 +389,8 @@ assign_ndr -ndr clock_wide_odd -net clknet_egress_root
 # The repairs time the slice on its extraction. The resizer estimates nothing when no estimate
 # has been asked for, so the nets it adds carry their pin loads alone, and slew and capacitance
 # get 20% margins for them. A placement estimate was tried first: it read FF hold at -24.1 ps
-# where extraction reads +2.3 ps, and hold repair added 484 delay cells, against 66 here.
+# where extraction reads +2.3 ps, and hold repair added 484 delay cells, about seven times as
+# many as on the extraction.
 # The SRAM clock pins carry 10 ps more hold uncertainty while hold is repaired, as in the first
 # closure's global route stage. Sign-off reads the SDC alone.
 report_state eco "banned cells replaced"
@@ -504,4 +505,4 @@ foreach corner {ss ff} {
     > ${final}_hold_$corner.rpt
 }
 report_check_types -max_slew -max_capacitance -max_fanout -violators > ${final}_electrical.rpt
-write_summary ${final}_clock.rpt [list "banned cells: [llength $slvt_cells] SLVT cells swapped to LVT, $rebuilt AOI and OAI gates rebuilt"]
+write_summary ${final}_clock.rpt [list "banned cells: [llength $slvt_cells] lowest-drive SLVT cells replaced, $rebuilt AOI and OAI gates rebuilt"]
