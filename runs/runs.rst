@@ -239,3 +239,13 @@ is built. Area is standard cells plus macros.
      - not routed
      - 173,274 (tree stage)
      - `Top clock trees from the spine center <top_h_tree.rst>`_
+   * - 24
+     - slice
+     - ECO for the late kit update on run 23: 14 banned instances replaced, repair on the variant's extraction, routed again within the kept guides, GDS; sign-off PASS
+     - +6.7 (sign-off, SS)
+     - 0
+     - +32.1 (FF +9.6)
+     - not reported (incremental global route)
+     - 0
+     - 11,403 um2 cell area, 56%
+     - `Slice ECO for the late kit update <slice_eco.rst>`_
