@@ -50,10 +50,11 @@ cannot rebuild. Equivalence with the first synthesis is proved by sign-off.
 
 A lowest-drive SLVT cell takes the next SLVT drive of its function, or its LVT
 twin in place where the function has no stronger SLVT cell. ``make
-banned-check`` on run 24::
+banned-check`` on run 24, and ``make banned-check-fault`` on run 23::
 
     pass  8_final.odb: no banned instance in 321268
     FAIL  build/eco/tdr_top/7_final.odb does not exist
+    FAIL  8_final.odb: 14 banned instances of 2 masters in 321639
 
 Repair
 ------
@@ -244,6 +245,10 @@ Trials
 
 Commands
 --------
+
+The stage was run once more after its comments and the clock report's note
+were reworded. Its DEF, netlist and SPEF came out equal to run 24's, apart
+from the SPEF's date.
 
 ::
 
