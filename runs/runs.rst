@@ -269,3 +269,13 @@ is built. Area is standard cells plus macros.
      - 0; sign-off DRC passes
      - 11,734 um2 cell area, 58%
      - `Slice clock trees for the revised budget <slice_clock_tree.rst>`_
+   * - 28
+     - slice
+     - ECO for the late kit update on run 23: 14 banned instances replaced, repair on the variant's extraction, routed again within the kept guides, GDS; sign-off PASS
+     - +6.7 (sign-off, SS)
+     - 0
+     - +32.1 (FF +9.6)
+     - not reported (incremental global route)
+     - 0
+     - 11,403 um2 cell area, 56%
+     - `Slice ECO for the late kit update <slice_eco.rst>`_
