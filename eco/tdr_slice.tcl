@@ -360,8 +360,8 @@ foreach bterm [$block getBTerms] {
 
 # EGRESS CLOCK HUB
 # Three registers at the west end of the egress hub net had 62.1 ps of clock slew at TT against
-# 60 ps in run 23's sign-off, and the variant's capacitance adds to it. The hub buffer is sized
-# up from BUFx12f to BUFx24, which is the one change to a clock cell, and is placed midway
+# 60 ps behind a BUFx12f (run 23), and the variant's capacitance adds to it. The hub buffer is sized
+# up to BUFx24, which is the one change to a clock cell, and is placed midway
 # between its westmost and eastmost loads (it stood at their centroid, 39 um from the west end
 # and 25 um from the east end). BUFx24 alone left 60.05 ps at the west end. Sizing the two reset
 # synchronizer registers there down to SDFHx3 was tried for their lighter clock pins, and cost
@@ -378,12 +378,6 @@ lassign [$hub getLocation] hub_x hub_y
 set hub_x [expr {([tcl::mathfunc::min {*}$load_xs] + [tcl::mathfunc::max {*}$load_xs]) / 2}]
 $hub setLocation $hub_x $hub_y
 puts [format "eco: egress hub at %.2f um" [expr {double($hub_x) / [$block getDbUnitsPerMicron]}]]
-
-# The egress root net's double width left an M4 jog beside the hub's pin whose width is an even
-# multiple of the minimum (M4.W.3, two markers in run 23's sign-off). It is routed at three
-# times the width instead.
-create_ndr -name clock_wide_odd -width *3 -spacing *2
-assign_ndr -ndr clock_wide_odd -net clknet_egress_root
 
 # REPAIR PARASITICS
 # The repairs time the slice on its extraction. The resizer estimates nothing when no estimate
