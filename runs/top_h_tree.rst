@@ -220,3 +220,87 @@ What failed or was not checked
   clean, but placement was not run again.
 - Detailed routing, extraction, flat timing and sign-off were not run on this
   tree.
+
+Run 26
+------
+
+Run 26 builds the top from the slice abstract on with the tree stage and
+global route stage above, on the views of slice run 25 (the rebuilt slice
+at 187 to 226 ps of ``clk_core``). A first tree stage on slice run 24's
+views put the register groups' goal at 469.3 ps, and the allocator's group
+(4,780 of the 5,277 registers) stayed 40.7 ps after it with a chain of one
+buffer, so the skew over the slices and the top read 131.4 ps. A chain of
+one buffer drives all the way from the center to the group's root, and the
+stage now hangs a group that is still late behind it on the center net
+itself:
+
+::
+
+    cts: round 1, clk_core_registers_1 mean 625.9 ps against 440.7, 23.7 ps a buffer, chain of 0
+    cts: round 3, clk_core_registers_1 mean 442.2 ps against 440.7, 23.7 ps a buffer, chain of 0
+    cts: round 3, clk_core_registers_2 mean 444.9 ps against 440.7, 28.3 ps a buffer, chain of 4
+    cts: round 3, clk_core_registers_0 mean 464.2 ps against 440.7, 45.2 ps a buffer, chain of 3
+
+.. list-table::
+   :header-rows: 1
+
+   * - SS unless marked, tree stage on global-route parasitics
+     - run 22
+     - run 26
+     - limit
+   * - ``clk_core`` at the slice pins (ps)
+     - 287.1 to 288.5
+     - 263.3 to 265.2
+     - 290
+   * - top registers, min / mean / max (ps)
+     - 507.7 / 542.1 / 586.2
+     - 402.0 / 442.5 / 489.4
+     -
+   * - insertion, top port to any register (ps)
+     - 586.2
+     - 489.4
+     - 595
+   * - skew over the slices and the top (ps)
+     - 96.7
+     - 87.4
+     - 100
+   * - insertion / skew at FF (ps)
+     - 410.0 / 81.0
+     - 339.8 / 73.4
+     -
+   * - ``clk_egress`` at the farthest slice pin (ps)
+     - 193.9
+     - 170.3
+     - 170
+
+The insertion and skew count the slice views' clock paths (145.2 to
+198.5 ps at SS after the late derate), which run about 15 ps under the
+slice's own extracted figures because the slice SDC's driving cell on the
+clock port is left out of the views. Flat timing has not been run on this
+tree.
+
+The global route stage now runs three sessions: the functional repair, hold
+repair in shift with the shift SDC, and the functional timing again.
+
+::
+
+    route: global route ss setup wns 10.9 tns 0.0 hold wns 17.6 tns 0.0
+    route: global route ff setup wns 219.6 tns 0.0 hold wns 4.7 tns 0.0
+    [INFO RSZ-0038] Inserted 10 buffers in 15 nets.
+    [INFO RSZ-0032] Inserted 82 hold buffers.
+    route: after repair ff setup wns 219.6 tns 0.0 hold wns 7.6 tns 0.0
+    route: shift before repair ff setup wns 5303.4 tns 0.0 hold wns 7.6 tns 0.0
+    route: shift after repair ff setup wns 5303.4 tns 0.0 hold wns 10.7 tns 0.0
+    route: func after shift repair ss setup wns -39.9 tns -153.6 hold wns 24.1 tns 0.0
+    route: func setup repaired ss setup wns 11.9 tns 0.0 hold wns 23.7 tns 0.0
+    route: func setup repaired ff setup wns 219.6 tns 0.0 hold wns 5.0 tns 0.0
+
+In shift the reset ports no longer miss hold into the top's clock gates
+(run 19: -212.8 ps at SS); the shift pass found two endpoints under its
+margin and added four cells. The functional setup of -39.9 ps in the third
+session came from a fresh global route of the same database, not from the
+shift cells (the first session read +10.9 ps), and repair took it to
++11.9 ps. Every session routed with no overflow (996,500 um of wire).
+
+Detailed route on 12 threads ended its first iteration with 9,783
+violations (run 19: 25,847), and was running when this record was written.
