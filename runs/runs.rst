@@ -279,3 +279,13 @@ is built. Area is standard cells plus macros.
      - 0
      - 11,403 um2 cell area, 56%
      - `Slice ECO for the late kit update <slice_eco.rst>`_
+   * - 27
+     - slice
+     - tree stage to GDS with a buffer at each scan input and egress hold repaired under 25 ps of uncertainty; full sign-off PASS
+     - +3.4 extracted at SS (sign-off 3.3)
+     - 0.0
+     - 31.9 (FF 9.2)
+     - 0
+     - 0; sign-off DRC passes
+     - 11,741 um2 cell area, 58%
+     - `Slice clock trees for the revised budget <slice_clock_tree.rst>`_

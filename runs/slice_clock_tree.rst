@@ -415,9 +415,92 @@ to +10.3 ps, and extraction took 12 ps off. The egress clock's hold is now
 repaired at global route with 25 ps of hold uncertainty (10 in the SDC),
 for run 27.
 
+Run 27
+------
+
+Run 27 was rebuilt from the tree stage with a buffer beside each scan_in
+port after the stitch, and with the egress clock's hold repaired at global
+route under 25 ps of hold uncertainty:
+
+::
+
+    [INFO RSZ-0038] Inserted 19 buffers in 11 nets.
+    [INFO RSZ-0032] Inserted 3588 hold buffers.
+    route: after repair ss setup wns -1.5 tns -6.4 hold wns 35.6 tns 0.0
+    route: after repair ff setup wns 61.9 tns 0.0 hold wns 14.2 tns 0.0
+    route: detailed route took 1858 s
+    final: extracted ss setup wns 3.4 tns 0.0 hold wns 31.9 tns 0.0
+    final: extracted ff setup wns 61.6 tns 0.0 hold wns 9.2 tns 0.0
+
+``make slice-clock-check`` on run 27::
+
+    pass  clk_core insertion at SS 225.4 ps, at most 240.0 (10283 registers)
+    pass  clk_core spread at SS 38.3 ps (187.1 to 225.4), at most 40.0
+    FAIL  clk_egress insertion at SS 159.2 ps, at most 110.0 (182 registers)
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure, extracted
+     - run 23
+     - run 24
+     - run 25
+     - run 27
+   * - clk_core at SS (ps)
+     - 186.9 to 225.9
+     - 186.9 to 224.4
+     - 187.1 to 225.5
+     - 187.1 to 225.4
+   * - clk_egress at SS, latest (ps)
+     - 153.8
+     - 150.9
+     - 159.2
+     - 159.2
+   * - SS setup (ps)
+     - +1.3
+     - +13.0
+     - +2.4
+     - +3.4
+   * - FF hold (ps)
+     - +3.8
+     - +7.9
+     - -1.7
+     - +9.2
+   * - hold buffers
+     - 1,597
+     - 4,941
+     - 4,930
+     - 5,001
+   * - sign-off
+     - FAIL (drc, clocks, electrical)
+     - FAIL (clocks)
+     - FAIL (electrical, slack)
+     - see below
+
+The egress figure of run 24 (150.9 ps) came with eg_valid's registers on
+the buffer at the clock pin, where their clock slew failed. With them on the
+hub, as in runs 25 and 27, the latest egress register reads 159.2 ps.
+
+``signoff run signoff/tdr_slice.toml --record -j 8`` on run 27:
+
+::
+
+    PASS  slack        36 of 36 items passed, 125 s
+    PASS  electrical   13 of 13 items passed, 118 s
+    PASS  clocks       16 of 16 items passed, 560 s
+    PASS  drc          3 of 3 items passed, 852 s
+    PASS  ir           2 of 2 items passed, 958 s
+    PASS  mutants      2 of 2 items passed, 1084 s
+    figures: ... power_mw=31.108 period_ns=1.176 setup_slack_ns=0.003262 hold_slack_ns=0.009176 ...
+    SIGNOFF PASS tdr_slice: 29 passed; not applicable: frozen, antenna, levels, faults, record
+
+Run 27 is the slice's first closure. The egress tree stays at 159.2 ps
+against the plan's 110 ps, which the project's own check holds and
+sign-off does not judge (signoff/pending).
+
 Not checked
 -----------
 
-The trials ran on the placement estimate only; run 21 alone was routed. Run
-21's full sign-off has not run; its timing, clock, electrical, routing and sdc
-checks were started at the end of the session (below, if they finished).
+The egress topology trials ran on the tree stage's placement estimate. Flat
+timing with the top and the scan shift of the final slice were not run on
+run 27 in this pass.
