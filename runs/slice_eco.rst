@@ -1,7 +1,9 @@
 Slice ECO for the late kit update
 =================================
 
-Run 28 applies the late kit update to the routed slice of run 23 by ECO. The
+Run 29 applies the late kit update by ECO to the slice's first closure,
+run 27 (below). The stage was built and first run on run 23 as run 28,
+whose figures fill most of this record. The
 stage is ``make eco-slice``. ``eco/tdr_slice.tcl`` starts from
 ``build/flow/tdr_slice/8_final.odb``, reads the variant platform that ``make
 kit`` builds (Liberty at SS and FF, layer RC and extraction rules), and writes
@@ -269,3 +271,57 @@ Not checked
 - The scan shift through the chains (``scan-check-final``) has not run on
   run 28's netlist. Its chains are unchanged apart from the port buffer on
   ``scan_in[3]``.
+
+Run 29, on the first closure
+----------------------------
+
+Run 29 is ``make eco-slice`` on run 27, after the first closure had taken
+over two of run 28's fixes (the egress root at three times the width and a
+buffer at each scan input). Its scan-input step then found nothing to do,
+and the rule step was removed from the stage. Run 27 holds the same 14
+banned instances as run 23: the SLVT register of ``eg_data[20]`` and 13
+``AOI221x1`` gates.
+
+::
+
+    eco: start, extracted, banned cells untimed ss setup wns 4.4 tns 0.0 hold wns 33.2 tns 0.0
+    eco: start, extracted, banned cells untimed ff setup wns 66.3 tns 0.0 hold wns 10.3 tns 0.0
+    eco: 1 lowest-drive SLVT cells, 13 AOI and OAI gates of five or more inputs
+    eco: u_egress.eg_data\[20\]$_DFF_P_ SDFHx1_ASAP7_75t_SL as SDFHx2_ASAP7_75t_SL
+    eco: egress hub at 116.09 um
+    eco: after repair ff setup wns 66.9 tns 0.0 hold wns 10.2 tns 0.0
+    eco: cells added 34, swapped 2, resized 17, moved 3, removed 0
+    eco: detailed route took 1569 s
+    final: extracted ss setup wns 7.9 tns 0.0 hold wns 33.4 tns 0.0
+    final: extracted ff setup wns 73.6 tns 0.0 hold wns 10.1 tns 0.0
+    shift: extracted ff setup wns 780.2 tns 0.0 hold wns 13.7 tns 0.0
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run 27, sign-off (kit)
+     - run 29, flow extraction (variant)
+   * - SS setup (ps)
+     - +3.3
+     - +7.9
+   * - FF hold, func / shift (ps)
+     - +9.2 / +9.2
+     - +10.1 / +13.7
+   * - clk_core at SS (ps)
+     - 187.1 to 225.4
+     - 190.6 to 229.6
+   * - clk_egress at SS, latest (ps)
+     - 159.2
+     - 158.1
+   * - banned instances
+     - 14
+     - 0 of 313,034 (``make banned-check``)
+   * - detailed route violations
+     - 0
+     - 0
+
+The raised capacitance moves ``clk_core`` by about 4 ps, and the egress hub
+at BUFx24 midway between its loads takes 1.1 ps off the latest egress
+register. ``make banned-check`` passes the slice and fails on the missing
+top ECO database, since the top has no ECO yet.
