@@ -295,6 +295,13 @@ measured floorplan and delays. The review found items 19 to 21.
        the top grid drawn to 2.4% at the first closure.
      - ``ir`` in the top's sign-off at both closures
 
+Run status of items 19 to 21: the slice clock check on slice run 27 passes
+``clk_core`` (187.1 to 225.4 ps) and fails ``clk_egress`` (159.2 ps against
+110 ps), which stays open. Top run 26's tree stage reads 489.4 ps of
+insertion and 87.4 ps of skew on its global-route estimate, with the trunk
+and H-tree on M6 and M7; flat timing has not yet measured it. The top's IR
+drop has not been measured by sign-off on the redrawn grid.
+
 These were also noted and are not faults. The first-grant latency is exactly
 the 5-cycle limit once the one-hot decode stage is counted, so no stage may be
 added. The bench run ``config_stream`` measures it at the ingress ports, and
