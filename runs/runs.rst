@@ -289,3 +289,13 @@ is built. Area is standard cells plus macros.
      - 0; sign-off DRC passes
      - 11,741 um2 cell area, 58%
      - `Slice clock trees for the revised budget <slice_clock_tree.rst>`_
+   * - 29
+     - slice
+     - ECO for the late kit update on the first closure (run 27): 14 banned instances replaced, 34 cells added, routed again within the kept guides; sign-off PASS
+     - +3.5 (sign-off, SS, variant)
+     - 0
+     - +33.4 (FF +10.1)
+     - not reported (incremental global route)
+     - 0
+     - 11,747 um2 cell area, 58%
+     - `Slice ECO for the late kit update <slice_eco.rst>`_

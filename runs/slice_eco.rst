@@ -325,3 +325,16 @@ The raised capacitance moves ``clk_core`` by about 4 ps, and the egress hub
 at BUFx24 midway between its loads takes 1.1 ps off the latest egress
 register. ``make banned-check`` passes the slice and fails on the missing
 top ECO database, since the top has no ECO yet.
+
+``signoff run signoff/tdr_slice_eco.toml --record -j 10`` on run 29:
+
+::
+
+    PASS  frozen       5 of 5 items passed, 125 s
+    PASS  slack        36 of 36 items passed, 112 s
+    PASS  drc          3 of 3 items passed, 615 s
+    figures: ... power_mw=31.297 period_ns=1.176 setup_slack_ns=0.003451 hold_slack_ns=0.010124 ...
+    SIGNOFF PASS tdr_slice_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+Sign-off reads 3.5 ps of SS setup and 10.1 ps of FF hold on the variant
+(run 27 on the kit: 3.3 and 9.2 ps), and 31.3 mW (31.1 mW).

@@ -15,7 +15,8 @@ The design is not signed off at the top. The slice is: its first closure,
 run 27, ends SIGNOFF PASS in `signoff run signoff/tdr_slice.toml` (29 checks,
 SS setup +3.3 ps, FF hold +9.2 ps, IR and DRC clean, 31.1 mW), and the late
 kit update applied to it by ECO (run 29, `make eco-slice`) replaces its 14
-banned instances and routes clean (runs/slice_eco.rst). The RTL is frozen with
+banned instances, routes clean and ends SIGNOFF PASS in
+`signoff run signoff/tdr_slice_eco.toml` (runs/slice_eco.rst). The RTL is frozen with
 the slice outline (runs/rtl_freeze.rst); one change since, the scan chains'
 order through the slices at the top, came from run 19's flat timing.
 
@@ -49,7 +50,7 @@ SIGNOFF FAIL.
 | slice cells | about 22,000 (ceiling 44,000) | 34,490 at `CAND_DEPTH` 10 | slice synthesis, runs/slice_first_synthesis.rst |
 | top cells | about 18,000 (ceiling 36,000) | 21,980 plus 8 slices | top synthesis, runs/top_trial_placement.rst |
 | slice sign-off in full | SIGNOFF PASS | SIGNOFF PASS, 29 checks (run 27) | slice `signoff --record`, runs/slice_clock_tree.rst |
-| slice ECO for the late kit update | SIGNOFF PASS, no banned instance | 0 banned instances in 313,034; SS setup +7.9 ps, FF hold +10.1 ps on the flow's extraction (run 29); sign-off: see runs/slice_eco.rst | `make eco-slice`, `make banned-check`, `signoff run signoff/tdr_slice_eco.toml` |
+| slice ECO for the late kit update | SIGNOFF PASS, no banned instance | SIGNOFF PASS, 29 checks (run 29), 0 banned instances in 313,034, SS setup +3.5 ps, FF hold +10.1 ps, 31.3 mW | `make eco-slice`, `make banned-check`, `signoff run signoff/tdr_slice_eco.toml` |
 | slice setup, extracted, SS | no violation | +3.3 ps (run 27, sign-off) | slice `signoff` |
 | slice hold, extracted, SS and FF | no violation | +9.2 ps at FF in both modes (run 27, sign-off) | slice `signoff` |
 | slice routing and DRC | no violation | 0 router violations, DRC and LVS pass (run 27) | slice `signoff` |
