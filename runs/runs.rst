@@ -279,6 +279,16 @@ is built. Area is standard cells plus macros.
      - 0
      - 11,403 um2 cell area, 56%
      - `Slice ECO for the late kit update <slice_eco.rst>`_
+   * - 26
+     - top
+     - abstract of slice run 25 to detailed route: H-tree with the allocator's group on the center net, global route in func, shift and func again
+     - +11.9 (global route, after repair)
+     - 0.0
+     - 23.7 (FF 5.0; shift FF 10.7)
+     - 0
+     - 22 router violations after the ninth iteration, still routing
+     - 173,237 (tree stage)
+     - `Top clock trees from the spine center <top_h_tree.rst>`_
    * - 27
      - slice
      - tree stage to GDS with a buffer at each scan input and egress hold repaired under 25 ps of uncertainty; full sign-off PASS

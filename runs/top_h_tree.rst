@@ -302,5 +302,9 @@ session came from a fresh global route of the same database, not from the
 shift cells (the first session read +10.9 ps), and repair took it to
 +11.9 ps. Every session routed with no overflow (996,500 um of wire).
 
-Detailed route on 12 threads ended its first iteration with 9,783
-violations (run 19: 25,847), and was running when this record was written.
+Detailed route on 12 threads (run at the lowest priority beside the slice's
+runs) ended its first iteration with 9,783 violations (run 19: 25,847), then
+fell to 1,969, 1,380, 113, 49, 27, 26 and 26, and held at 22 over the next
+three iterations. It was still running when this record was written, so the
+top has no extraction, flat timing or sign-off on run 26, and where the 22
+violations sit has not been read.
