@@ -293,23 +293,21 @@ These points matter when the views are used:
 Open items
 ----------
 
-These hold for the first closure as it stands, and the ECO databases have not
-been built yet:
+These hold for the first closure as it stands:
 
-* The slice's full sign-off ends open with one miss, ``eg_valid`` at -17.3 ps
-  of SS setup (slice run 15). The slice is being rebuilt for the revised clock
-  budget (run 21).
-* The top's route was stopped after its first iteration (run 19), and its
-  routing, DRC, LVS, IR drop, slew and egress budgets fail or stay open in
-  sign-off. The top's grid is to be drawn again for the kit's via rules.
-* On the tree stage's global route (run 22, not extracted) ``clk_core``
-  insertion is 586.2 ps and skew 97.5 ps at SS, ``clk_egress`` reaches the
-  farthest slice pins in 193.5 ps against 170 ps, and ``eg_ready`` misses FF
-  hold by 0.5 ps. The run record *Top clock trees from the spine center
-  (run 22)* gives the figures.
-* The views listed above have been built only from the routed slice of run 15
-  and the top of run 19, which still has ``clk_egress`` at the spine's west
-  end.
+* The slice is signed off (slice run 27, SIGNOFF PASS), and so is its ECO
+  for the late kit update (run 29). Its ``clk_egress`` tree reaches the
+  egress registers in 159.2 ps at SS against the 110 ps of the clock plan,
+  and the top's egress budget must carry the difference.
+* The top is not signed off. Its last build (run 26, on slice run 25's
+  views) reads 489.4 ps of ``clk_core`` insertion and 87.4 ps of skew at SS
+  on the tree stage's global route with the slice views, and ``clk_egress``
+  reaches the farthest slice pins in 170.3 ps. Its detailed route held at 22
+  violations, and it has no extraction or sign-off yet. The run record *Top
+  clock trees from the spine center* gives the figures.
+* The top's ECO for the late kit update has not been built.
+* The top views listed above have been built only from the top of run 19,
+  which still has ``clk_egress`` at the spine's west end.
 
 Slice pin order
 ---------------
