@@ -41,12 +41,12 @@ $(VIEWS)/tdr_slice.lef: $(OUT)/abstract.sum
 
 # START EXTRACTION
 $(OUT)/extract.sum: FORCE
-	$(call stamp,$(START)/7_final.odb $(ECO_DIR)/extract.tcl $(VARIANT)/rcx_patterns.rules)
+	$(call stamp,$(START)/7_final.odb $(ROOT)/flow/scripts/extract.tcl $(VARIANT)/rcx_patterns.rules)
 
 $(OUT)/start.spef: $(OUT)/extract.sum
 	@mkdir -p $(LOGS)
-	export EXTRACT_ODB=$(START)/7_final.odb EXTRACT_SPEF=$@; \
-	  $(OPENROAD) $(ECO_DIR)/extract.tcl 2>&1 | tee $(LOGS)/extract.log
+	export EXTRACT_ODB=$(START)/7_final.odb EXTRACT_RULES=$(VARIANT)/rcx_patterns.rules EXTRACT_SPEF=$@; \
+	  $(OPENROAD) $(ROOT)/flow/scripts/extract.tcl 2>&1 | tee $(LOGS)/extract.log
 
 # ECO
 $(OUT)/eco.sum: FORCE $(VIEWS)/tdr_slice.lef $(OUT)/start.spef

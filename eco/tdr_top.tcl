@@ -29,7 +29,7 @@ source $platform/setRC.tcl
 
 # START TIMING
 # The first closure's routed top with the variant's extraction, written by a session of its own
-# (eco/extract.tcl), since extraction in this session would drop the router's patches from the
+# (flow/scripts/extract.tcl), since extraction in this session would drop the router's patches from the
 # wires that stay.
 foreach corner {ss ff} {
   read_spef -corner $corner $out/start.spef

@@ -78,17 +78,21 @@ proc marker_nets {block markers channel} {
   return $routed
 }
 
-# Up to ROUNDS rounds (three unless given), each of nine router iterations at most: the nets that the markers of the last report name lose their wires and are
-# routed again among the wires that stay, within the guides already read. Each round's report is
-# PREFIX_drc_N.rpt, and PREFIX.rpt lists every marker and the nets of each round. Returns the
-# number of markers left.
-proc route_marked {block first_report prefix {rounds 3}} {
+# Up to ROUNDS rounds (three unless given), each of nine router iterations at most: the nets that
+# the markers of the last report name lose their wires and are routed again among the wires that
+# stay, within the guides already read. MEND, when given, is a command called with the markers
+# ahead of each round. Each round's report is PREFIX_drc_N.rpt, and PREFIX.rpt lists every marker
+# and the nets of each round. Returns the number of markers left.
+proc route_marked {block first_report prefix {rounds 3} {mend ""}} {
   file delete {*}[glob -nocomplain ${prefix}_drc_*.rpt]
   set channel [open $prefix.rpt w]
   set markers [router_markers $first_report]
   puts "route_eco: [llength $markers] router markers in $first_report"
   puts $channel "$first_report: [llength $markers] markers"
   for {set round 1} {$round <= $rounds && [llength $markers] > 0} {incr round} {
+    if {$mend ne ""} {
+      {*}$mend $markers
+    }
     set nets [marker_nets $block $markers $channel]
     if {[llength $nets] == 0} {
       puts "route_eco: round $round: the markers name no signal or clock net; none to route again"

@@ -113,13 +113,39 @@ $(OUT)/6_route_drt.odb: $(OUT)/route.sum
 	export ROUTE_END_ITERATION=$(ROUTE_END_ITERATION); \
 	  $(ROUTE_OPENROAD) $(FLOW_DIR)/route.tcl 2>&1 | tee $(LOGS)/6_route.log
 
+# ROUTED EXTRACTION
+# The routed top extracted in a session of its own, for the two repair sessions after it.
+EXTRACT_RULES := $(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
+
+$(OUT)/route_extract.sum: FORCE $(OUT)/6_route_drt.odb
+	$(call stamp,$(OUT)/6_route_drt.odb $(ROOT)/flow/scripts/extract.tcl $(EXTRACT_RULES))
+
+$(OUT)/6_route_drt.spef: $(OUT)/route_extract.sum
+	export EXTRACT_ODB=$(OUT)/6_route_drt.odb EXTRACT_RULES=$(EXTRACT_RULES) EXTRACT_SPEF=$@; \
+	  $(OPENROAD) $(ROOT)/flow/scripts/extract.tcl 2>&1 | tee $(LOGS)/6_route_extract.log
+
+# SHIFT HOLD ON THE ROUTED TOP
+ROUTE_TIMING := $(FLOW_DIR)/route_timing.tcl $(ROOT)/eco/common.tcl $(ROOT)/flow/scripts/route_layers.tcl \
+                $(foreach view,slow typical fast,$(VIEWS)/tdr_slice_$(view).lib)
+
+$(OUT)/route_shift.sum: FORCE $(OUT)/6_route_drt.spef
+	$(call stamp,$(OUT)/6_route_drt.odb $(OUT)/6_route_drt.spef $(FLOW_DIR)/route_shift.tcl $(ROUTE_TIMING) \
+	  $(ROOT)/constraints/tdr_top.shift.sdc)
+
+$(OUT)/6_route_shift.odb: $(OUT)/route_shift.sum
+	$(OPENROAD) $(FLOW_DIR)/route_shift.tcl 2>&1 | tee $(LOGS)/6_route_shift.log
+
 # ROUTE ECO
-# The router's remaining markers, each named net routed again on the routed database.
+# Functional repair on the extraction, then the route of every change and of the nets that the
+# router's remaining markers name, on the routed database. ROUTE_ECO_ROUNDS counts the rounds on
+# markers after the route of the changes.
 ROUTE_ECO_ROUNDS ?= 1
 
-$(OUT)/route_eco.sum: FORCE $(OUT)/6_route_drt.odb
+$(OUT)/route_eco.sum: FORCE $(OUT)/6_route_shift.odb
 	@echo "rounds '$(ROUTE_ECO_ROUNDS)'" > $(OUT)/route_eco_options.txt
-	$(call stamp,$(OUT)/route_eco_options.txt $(OUT)/6_route_drt.odb $(OUT)/reports/route_drc.rpt $(FLOW_DIR)/route_eco.tcl $(ROOT)/flow/scripts/route_markers.tcl $(ROOT)/flow/scripts/route_layers.tcl)
+	$(call stamp,$(OUT)/route_eco_options.txt $(OUT)/6_route_shift.odb $(OUT)/route_shift_nets.txt $(OUT)/6_route_drt.spef \
+	  $(OUT)/reports/route_drc.rpt $(FLOW_DIR)/route_eco.tcl $(ROUTE_TIMING) $(ROOT)/flow/scripts/route_markers.tcl \
+	  $(SDC_FILE))
 
 $(OUT)/6_route.odb: $(OUT)/route_eco.sum
 	export ROUTE_ECO_ROUNDS=$(ROUTE_ECO_ROUNDS); \

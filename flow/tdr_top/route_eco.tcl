@@ -1,21 +1,178 @@
 # ROUTE ECO
-# The detailed router's own last violations, taken on the routed database. The router stops at the
-# iteration that the route stage sets and writes its markers to a report. Each round here lists
-# every marker with its layer, box and the objects it names, takes out the wires of the signal and
-# clock nets it names, and routes them again among the wires that stay, within the global route's
-# guides. It ends when no marker is left or after three rounds, and the markers that remain go to
-# the report for sign-off's routing and DRC checks to judge.
-set reports build/flow/tdr_top/reports
-set top_layer M7
-set clock_layers M6-M7
-set guides build/flow/tdr_top/6_groute.guide
-read_db build/flow/tdr_top/6_route_drt.odb
-source flow/scripts/route_layers.tcl
-read_guides $guides
-
-set block [ord::get_db_block]
-
+# The second repair session on the routed top, in the functional mode, then the route of every
+# change together with the router's own last violations. The shift session before it
+# (route_shift.tcl) has placed its hold cells; this one times the functional mode on the
+# extraction, mends what the earlier stages' estimates left (the eg*_ready hold behind the routed
+# egress trunk, clock pin slew at TT, slew on nets that routed longer than their estimate, hold at
+# TT), checks setup after all of it, and routes the changed nets and the nets that the router's
+# markers name, among the wires that stay.
+source flow/tdr_top/route_timing.tcl
 source flow/scripts/route_markers.tcl
+read_db $out/6_route_shift.odb
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
+set ::clock_tree_built 1
+read_sdc constraints/tdr_top.func.sdc
+source $platform/setRC.tcl
+source flow/scripts/route_layers.tcl
+
+# PARASITICS
+# The extraction of the routed top, without the nets that the shift session changed, which are
+# then timed without wire, as the nets that this session adds are. (A placement estimate for them,
+# made before the extraction was read, stopped repair_design with EST-0104, inconsistent
+# parasitics state, in the first trial.)
+set shift_nets [read_names $out/route_shift_nets.txt]
+spef_without $out/6_route_drt.spef $shift_nets $out/6_route_func.spef
+foreach corner $route_corners {
+  read_spef -corner $corner $out/6_route_func.spef
+}
+report_corners "func, routed"
+report_electrical "func, routed"
+report_checks -path_delay min -group_path_count 5 -format end > $reports/route_func_hold_before.rpt
+
+global_route -start_incremental
+set record [layout_record $block]
+set_dont_use $route_dont_use
+
+# CLOCK PIN SLEW AT TT
+# Sign-off holds every register's clock pin to 60 ps of slew at TT. The tree stage built the
+# register tree on the global route's estimate; where pins read over 55 ps on the extraction (the
+# 5 ps are for the nets changed here, routed afterwards), their leaf net is mended. In the first
+# trial, BUFx12 drivers taken to BUFx24 brought u_alloc.credit_batch_q[5] only from 75.8 to
+# 73.0 ps: the slew there comes from the leaf wire to a few far pins, not from the driver. So the
+# pins over the limit, when they are fewer than half of their net's sinks, get a buffer of their
+# own at their centroid on that net; otherwise the driver takes the next drive of its function
+# and Vt. Up to three rounds.
+set clock_slew_limit 55.0
+set clock_split_cell [$db findMaster BUFx4_ASAP7_75t_SL]
+proc tt_slew {pin} {
+  set scenes [list [sta::find_scene tt]]
+  set worst 0.0
+  foreach vertex [$pin vertices] {
+    foreach edge {rise fall} {
+      set worst [expr {max($worst, [$vertex slew_scenes_string $edge $scenes max 0 3])}]
+    }
+  }
+  return $worst
+}
+proc stronger_master {name} {
+  if {![regexp {^([A-Z0-9]+)x(\d*)(?:p(\d+))?([A-Za-z]*)_ASAP7_75t_([A-Z]+)$} $name -> stem whole fraction suffix vt]} {
+    error "route_eco: $name has no drive strength in its name"
+  }
+  set drive [drive_strength $whole $fraction]
+  set best ""
+  foreach other [lsort -unique [lmap cell [get_lib_cells -quiet */${stem}x*_ASAP7_75t_$vt] {get_name $cell}]] {
+    if {[regexp "^${stem}x(\\d*)(?:p(\\d+))?${suffix}_ASAP7_75t_${vt}\$" $other -> other_whole other_fraction]
+        && [[ord::get_db] findMaster $other] ne "NULL"} {
+      set strength [drive_strength $other_whole $other_fraction]
+      if {$strength > $drive && ($best eq "" || $strength < $best_strength)} {
+        set best $other
+        set best_strength $strength
+      }
+    }
+  }
+  return $best
+}
+set clock_pins [all_registers -clock_pins]
+set clock_mended {}
+for {set round 1} {$round <= 3} {incr round} {
+  set over {}
+  set worst 0.0
+  foreach pin $clock_pins {
+    set slew [tt_slew $pin]
+    set worst [expr {max($worst, $slew)}]
+    if {$slew > $clock_slew_limit} {
+      dict lappend over [get_full_name [get_nets -of_objects $pin]] [list $pin $slew]
+    }
+  }
+  puts [format "route_eco: clock pin slew round %d: worst %.1f ps at TT, %d nets with pins over %.1f ps" \
+          $round $worst [dict size $over] $clock_slew_limit]
+  if {![dict size $over]} {
+    break
+  }
+  dict for {name pins} $over {
+    set net [sta::sta_to_db_net [get_nets $name]]
+    set driver ""
+    set sinks 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      } else {
+        incr sinks
+      }
+    }
+    set worst_pin [lindex [lsort -real -index 1 -decreasing $pins] 0]
+    set label [format "%s %.1f ps" [get_full_name [lindex $worst_pin 0]] [lindex $worst_pin 1]]
+    if {2 * [llength $pins] < $sinks} {
+      set x 0
+      set y 0
+      foreach entry $pins {
+        lassign [[[sta::sta_to_db_pin [lindex $entry 0]] getInst] getLocation] px py
+        incr x $px
+        incr y $py
+      }
+      set buffer_name [$net getName]_tt_$round
+      set buffer [odb::dbInst_create $block $clock_split_cell $buffer_name]
+      $buffer setLocation [expr {$x / [llength $pins]}] [expr {$y / [llength $pins]}]
+      $buffer setPlacementStatus PLACED
+      set output [odb::dbNet_create $block ${buffer_name}_out]
+      foreach entry $pins {
+        set iterm [sta::sta_to_db_pin [lindex $entry 0]]
+        $iterm disconnect
+        $iterm connect $output
+      }
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm Y] connect $output
+      lappend clock_mended $buffer_name
+      puts "route_eco: $buffer_name takes [llength $pins] of $sinks clock pins off [$net getName], worst $label"
+      continue
+    }
+    set master [[$driver getMaster] getName]
+    set stronger [stronger_master $master]
+    if {$stronger eq ""} {
+      puts "route_eco: [$driver getName] ($master) has no stronger drive; [llength $pins] clock pins stay over, worst $label"
+      continue
+    }
+    $driver swapMaster [$db findMaster $stronger]
+    lappend clock_mended [$driver getName]
+    puts "route_eco: [$driver getName] $master as $stronger for [llength $pins] of $sinks clock pins, worst $label"
+  }
+}
+
+# EGRESS READY HOLD
+# See route_timing.tcl. Counted in this mode, where SS setup bounds the cells; the shift session
+# left these paths alone.
+set ready_added [add_ready_delays func]
+
+# SLEW, CAPACITANCE AND FANOUT
+# On the extraction, with margins for the nets that the repair adds and the router has not
+# routed yet. The test controls are freed while they are repaired, as at global route.
+unset_case_analysis [get_ports {scan_en test_mode}]
+repair_design -slew_margin 10 -cap_margin 10
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+report_electrical "func, after slew repair"
+
+# HOLD AND SETUP
+# Hold at the three corners with the delay cells and 5 ps of margin, then setup, which must hold
+# after every cell that both sessions added. The setup repair keeps the buffers it finds.
+set held [ready_nets]
+set_dont_touch $held
+unset_dont_use $delay_cells
+repair_timing -hold -hold_margin 5
+set_dont_use $delay_cells
+unset_dont_touch $held
+if {[sta::worst_slack_cmd max] < 0} {
+  repair_timing -setup -setup_margin 5 -skip_buffer_removal
+}
+report_corners "func, after repair"
+report_electrical "func, after repair"
+report_checks -path_delay min -group_path_count 5 -format end > $reports/route_func_hold_after.rpt
+
+legalize $record
+global_route -end_incremental -congestion_report_file $reports/route_eco_congestion.rpt
+write_changed_nets $record $out/route_func_nets.txt
 
 # CAUSES THAT A REROUTE ALONE DOES NOT REMOVE
 # Two classes of run 30's last markers come from shapes that no route of the named nets avoids.
@@ -26,47 +183,6 @@ source flow/scripts/route_markers.tcl
 #   slices' edges, and where one stands within a track of a slice pin on M5, the only way out of
 #   the pin runs into the strap's end. The strap's end is cut back past its first via stack, to
 #   the next, so that the pin's wire can turn before it.
-set tech [ord::get_db_tech]
-set markers [router_markers $reports/route_drc.rpt]
-set trunk_rule [$block findNonDefaultRule clock_trunk]
-set upper_rule NULL
-set ends {}
-foreach marker $markers {
-  set type [dict get $marker type]
-  set nets {}
-  foreach source [dict get $marker sources] {
-    if {[regexp {^net:(.*)$} $source -> name]} {
-      lappend nets [$block findNet $name]
-    }
-  }
-  if {$type eq "Rect Only"} {
-    foreach net $nets {
-      if {$trunk_rule eq "NULL" || [$net getNonDefaultRule] ne $trunk_rule} {
-        continue
-      }
-      if {$upper_rule eq "NULL"} {
-        set widths {}
-        set spacings {}
-        foreach name {M6 M7} {
-          set rule [$trunk_rule getLayerRule [$tech findLayer $name]]
-          lappend widths $name [expr {[$rule getWidth] / 1000.0}]
-          lappend spacings $name [expr {[$rule getSpacing] / 1000.0}]
-        }
-        create_ndr -name clock_trunk_upper -width $widths -spacing $spacings
-        set upper_rule [$block findNonDefaultRule clock_trunk_upper]
-      }
-      $net setNonDefaultRule $upper_rule
-      puts "route_eco: [$net getName] takes clock_trunk_upper"
-    }
-  } elseif {$type in {Short {Metal Spacing}} && [dict get $marker layer] eq "M5"} {
-    foreach net $nets {
-      if {[$net getName] in {VDD VSS}} {
-        lappend ends [list $net [dict get $marker box]]
-      }
-    }
-  }
-}
-
 proc via_cut {box} {
   set via [$box getBlockVia]
   if {$via eq "NULL"} {
@@ -141,17 +257,154 @@ proc cut_strap_end {net box} {
   }
   puts "route_eco: no [$net getName] M5 strap under the marker at $box"
 }
-foreach end $ends {
-  cut_strap_end {*}$end
+
+# STRAP ENDS BESIDE SLICE PINS
+# Every strap end that stands within the M5 spacing of a slice pin on M5, in x, and within 0.5 um
+# of it in y, is cut back before the route, not only those that a marker names: in run 31 the
+# round that routed the named nets again ran two other nets into strap ends that stood 4 nm from
+# their pins (u_xbar.xs_data[531] and [895]), and all 16 strap ends that markers named in run 31
+# stood 4 nm beside or over a pin.
+proc slice_m5_pins {block layer} {
+  set pins {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] ne "BLOCK"} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set on_layer 0
+      foreach mpin [[$iterm getMTerm] getMPins] {
+        foreach box [$mpin getGeometry] {
+          if {[$box getTechLayer] eq $layer} {
+            set on_layer 1
+          }
+        }
+      }
+      if {$on_layer} {
+        set box [$iterm getBBox]
+        lappend pins [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+  return $pins
+}
+proc ends_beside_pins {block layer pins} {
+  set dbu [$block getDbUnitsPerMicron]
+  set spacing [$layer getSpacing]
+  set reach [expr {round(0.5 * $dbu)}]
+  set ends {}
+  foreach name {VDD VSS} {
+    set net [$block findNet $name]
+    foreach swire [$net getSWires] {
+      foreach strap [$swire getWires] {
+        if {[$strap isVia] || [$strap getTechLayer] ne $layer} {
+          continue
+        }
+        foreach pin $pins {
+          lassign $pin x0 y0 x1 y1
+          if {max($x0 - [$strap xMax], [$strap xMin] - $x1) >= $spacing} {
+            continue
+          }
+          if {abs([$strap yMin] - $y1) <= $reach} {
+            set y [$strap yMin]
+          } elseif {abs($y0 - [$strap yMax]) <= $reach} {
+            set y [$strap yMax]
+          } else {
+            continue
+          }
+          dict set ends "$name [$strap xMin] $y" [list $net [lmap value [list [$strap xMin] $y [$strap xMax] $y] {expr {$value / double($dbu)}}]]
+        }
+      }
+    }
+  }
+  return [dict values $ends]
 }
 
-# ROUTE AGAIN
-# ROUTE_ECO_ROUNDS sets the rounds (make gives 1). Each round's first router iteration visits the
-# whole die, about 15 minutes on twelve threads (run 30).
-set rounds 3
+# The markers' causes, for the route stage's markers and for each later round's.
+proc mend_causes {markers} {
+  global block tech
+  set trunk_rule [$block findNonDefaultRule clock_trunk]
+  foreach marker $markers {
+    set type [dict get $marker type]
+    set nets {}
+    foreach source [dict get $marker sources] {
+      if {[regexp {^net:(.*)$} $source -> name]} {
+        lappend nets [$block findNet $name]
+      }
+    }
+    if {$type eq "Rect Only"} {
+      foreach net $nets {
+        if {$net eq "NULL" || $trunk_rule eq "NULL" || [$net getNonDefaultRule] ne $trunk_rule} {
+          continue
+        }
+        set upper_rule [$block findNonDefaultRule clock_trunk_upper]
+        if {$upper_rule eq "NULL"} {
+          set widths {}
+          set spacings {}
+          foreach name {M6 M7} {
+            set rule [$trunk_rule getLayerRule [$tech findLayer $name]]
+            lappend widths $name [expr {[$rule getWidth] / 1000.0}]
+            lappend spacings $name [expr {[$rule getSpacing] / 1000.0}]
+          }
+          create_ndr -name clock_trunk_upper -width $widths -spacing $spacings
+          set upper_rule [$block findNonDefaultRule clock_trunk_upper]
+        }
+        $net setNonDefaultRule $upper_rule
+        puts "route_eco: [$net getName] takes clock_trunk_upper"
+      }
+    } elseif {$type in {Short {Metal Spacing}} && [dict get $marker layer] eq "M5"} {
+      foreach net $nets {
+        if {$net ne "NULL" && [$net getName] in {VDD VSS}} {
+          cut_strap_end $net [dict get $marker box]
+        }
+      }
+    }
+  }
+}
+
+set m5 [$tech findLayer M5]
+set strap_ends [ends_beside_pins $block $m5 [slice_m5_pins $block $m5]]
+puts "route_eco: [llength $strap_ends] strap ends beside slice pins on M5"
+foreach end $strap_ends {
+  cut_strap_end {*}$end
+}
+set markers [router_markers $reports/route_drc.rpt]
+mend_causes $markers
+
+# ROUTE
+# The changed nets of both sessions and the nets that the route stage's markers name lose their
+# wires and are routed again among the wires that stay, within the guides in the database (the
+# incremental global routes of both sessions gave the changed nets theirs). Then up to
+# ROUTE_ECO_ROUNDS rounds (make gives 1) on the nets that the markers left by then name, each
+# round's causes mended first. Each route's first iteration visits the whole die, about 15
+# minutes on twelve threads (run 30).
+set channel [open $reports/route_eco_nets.rpt w]
+set nets {}
+foreach name [concat $shift_nets [read_names $out/route_func_nets.txt]] {
+  set net [$block findNet $name]
+  if {$net ne "NULL"} {
+    dict set nets $name $net
+  }
+}
+puts $channel "changed nets: [dict size $nets]"
+foreach net [marker_nets $block $markers $channel] {
+  dict set nets [$net getName] $net
+}
+close $channel
+foreach net [dict values $nets] {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+puts "route_eco: [dict size $nets] nets routed again"
+set route_start [clock seconds]
+detailed_route -output_drc $reports/route_eco_changes_drc.rpt -verbose 1 -droute_end_iter 8
+puts "route_eco: the route of the changes took [expr {[clock seconds] - $route_start}] s"
+
+set rounds 1
 if {[info exists ::env(ROUTE_ECO_ROUNDS)] && $::env(ROUTE_ECO_ROUNDS) ne ""} {
   set rounds $::env(ROUTE_ECO_ROUNDS)
 }
-route_marked $block $reports/route_drc.rpt $reports/route_eco $rounds
+set left [route_marked $block $reports/route_eco_changes_drc.rpt $reports/route_eco $rounds mend_causes]
+puts "route_eco: $left router markers left"
 
-write_db build/flow/tdr_top/6_route.odb
+write_db $out/6_route.odb

@@ -1,0 +1,236 @@
+# ROUTED TIMING
+# Shared by the two repair sessions on the routed top (route_shift.tcl, then route_eco.tcl). Each
+# reads one mode's SDC alone, since the functional SDC's false hold path from the reset ports would
+# hide the shift paths that it repairs. The routed top is timed on its extraction from a session of
+# its own (flow/scripts/extract.tcl), at the three corners that sign-off judges: hold and clock
+# slew at TT as well as SS and FF (run 31: clock pins at 75.8 ps at TT against sign-off's 60 ps,
+# and a reset port into a clock gate enable 9.5 ps short of hold at TT in shift, where the
+# earlier stages repaired at SS and FF only).
+set out build/flow/tdr_top
+set reports $out/reports
+set platform $::env(FLOW_HOME)/platforms/asap7
+set views $out/slice
+set top_layer M7
+set clock_layers M6-M7
+set route_corners {ss tt ff}
+
+source $platform/liberty_suppressions.tcl
+define_corners {*}$route_corners
+set kit_libs {AO_%s_%s_nldm_211120.lib.gz INVBUF_%s_%s_nldm_220122.lib.gz OA_%s_%s_nldm_211120.lib.gz
+              SEQ_%s_%s_nldm_220123.lib SIMPLE_%s_%s_nldm_211120.lib.gz}
+foreach {corner process view} {ss SS slow tt TT typical ff FF fast} {
+  foreach vt {LVT SLVT RVT} {
+    foreach pattern $kit_libs {
+      read_liberty -corner $corner $platform/lib/NLDM/asap7sc7p5t_[format $pattern $vt $process]
+    }
+  }
+  read_liberty -corner $corner $views/tdr_slice_$view.lib
+}
+source eco/common.tcl
+
+proc report_corners {stage} {
+  foreach corner $::route_corners {
+    set scene [sta::find_scene $corner]
+    puts [format "%s: %s setup wns %.1f tns %.1f hold wns %.1f tns %.1f" $stage $corner \
+            [sta::time_sta_ui [sta::worst_slack_scene $scene max]] \
+            [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene max]] \
+            [sta::time_sta_ui [sta::worst_slack_scene $scene min]] \
+            [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene min]]]
+  }
+}
+
+# SPEF WITHOUT SOME NETS
+# The nets that an earlier session changed keep their old parasitics in the extraction, with pins
+# they no longer have. Their sections are left out of a copy, so that those nets keep the
+# placement estimate made before the copy is read. Names are compared without their escapes,
+# which the database and the SPEF write differently.
+proc spef_without {path nets copy} {
+  set left {}
+  foreach net $nets {
+    dict set left [string map {\\ {}} $net] 1
+  }
+  set in [open $path]
+  set out [open $copy w]
+  set indices {}
+  set skip 0
+  set dropped 0
+  while {[gets $in line] >= 0} {
+    if {[regexp {^\*(\d+) (\S+)$} $line -> index name] && [dict exists $left [string map {\\ {}} $name]]} {
+      dict set indices $index 1
+    }
+    if {[regexp {^\*D_NET \*(\d+) } $line -> index]} {
+      set skip [dict exists $indices $index]
+      incr dropped $skip
+    }
+    if {!$skip} {
+      puts $out $line
+    } elseif {$line eq "*END"} {
+      set skip 0
+    }
+  }
+  close $in
+  close $out
+  puts "route_timing: [llength $nets] changed nets, $dropped of them left out of the extraction"
+}
+
+# LEGALIZATION
+# Cells that kept their place and master are locked, so that only new and resized cells move.
+# A resized cell that was FIRM (the trunk, tree and delay cells of the tree stage) moves with
+# them and is FIRM again afterwards.
+proc legalize {record} {
+  set block [ord::get_db_block]
+  set changes [layout_changes $record $block]
+  set moving {}
+  foreach name [concat [dict get $changes added] [dict get $changes resized]] {
+    dict set moving $name 1
+  }
+  set locked {}
+  set firm {}
+  foreach inst [$block getInsts] {
+    set status [$inst getPlacementStatus]
+    if {[dict exists $moving [$inst getName]]} {
+      if {$status eq "FIRM"} {
+        $inst setPlacementStatus PLACED
+        lappend firm $inst
+      }
+    } elseif {$status eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  foreach inst $firm {
+    $inst setPlacementStatus FIRM
+  }
+  check_placement -verbose
+  global_connect
+}
+
+# Nets whose pins changed or whose cells moved, by name, for the next session.
+proc write_changed_nets {record path} {
+  set changes [layout_changes $record [ord::get_db_block]]
+  set channel [open $path w]
+  foreach net [dict get $changes nets] {
+    puts $channel [$net getName]
+  }
+  close $channel
+  foreach kind {added removed resized moved} {
+    puts "route_timing: cells $kind [llength [dict get $changes $kind]]"
+  }
+  puts "route_timing: [llength [dict get $changes nets]] nets changed"
+}
+
+proc read_names {path} {
+  set channel [open $path]
+  set names [split [string trim [read $channel]] \n]
+  close $channel
+  return $names
+}
+
+proc pin_slack {pin side corner} {
+  set worst ""
+  foreach path [find_timing_paths -to $pin -path_delay $side -scenes $corner] {
+    set slack [sta::time_sta_ui [$path slack]]
+    if {$worst eq "" || $slack < $worst} {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+
+# EGRESS READY HOLD
+# The tree stage counted the delay cells on each eg*_ready port net on the global route's
+# estimate of the egress trunk. The extraction takes the trunk's triple-width M6 and M7 at the
+# resistance of a minimum-width wire (run 31: 1,670 ohm over 140.5 um on
+# clk_egress_repeater_1_out, 11.9 ohm/um), so the far columns' slice pins are clocked later than
+# that estimate (slice 0: 173.1 ps at FF against 118.6 ps), and their eg_ready inputs miss hold.
+# More cells go between the port buffer and the chain, as many as the worse of FF and TT hold
+# asks for with 10 ps of margin and SS setup can give with 5 ps, counted again from the slacks
+# after each round. repair_timing -hold leaves these paths (RSZ-0064, runs 19 and 20), so the
+# cells are made in odb, as at the tree stage.
+proc add_ready_delays {tag} {
+  set block [ord::get_db_block]
+  set db [ord::get_db]
+  set ready_cell [$db findMaster HB2xp67_ASAP7_75t_L]
+  set ready_hold_margin 10.0
+  set ready_setup_margin 5.0
+  set ready_added {}
+  foreach n {0 1 2 3 4 5 6 7} {
+    set pin [get_pins u_slice$n/eg_ready]
+    set buffer ""
+    foreach iterm [[[$block findBTerm eg${n}_ready] getNet] getITerms] {
+      set buffer [$iterm getInst]
+    }
+    if {$buffer eq "" || ![string match BUF* [[$buffer getMaster] getName]]} {
+      error "route_timing: eg${n}_ready has no port buffer"
+    }
+    set count 0
+    set per_ff 15.0
+    set per_ss 45.0
+    for {set round 1} {$round <= 3} {incr round} {
+      set hold [expr {min([pin_slack $pin min ff], [pin_slack $pin min tt])}]
+      set setup [pin_slack $pin max ss]
+      set add [expr {max(0, int(ceil(($ready_hold_margin - $hold) / $per_ff)))}]
+      set add [expr {min($add, int(floor(($setup - $ready_setup_margin) / $per_ss)))}]
+      puts [format "route_timing: eg%d_ready round %d: hold %.1f ps (FF and TT), setup %.1f ps (SS), %d cells more" \
+              $n $round $hold $setup [expr {max(0, $add)}]]
+      if {$add <= 0} {
+        break
+      }
+      lassign [$buffer getLocation] x y
+      set output [[$buffer findITerm Y] getNet]
+      for {set i 0} {$i < $add} {incr i} {
+        set name eg${n}_ready_${tag}_delay_$count
+        set cell [odb::dbInst_create $block $ready_cell $name]
+        $cell setLocation $x $y
+        $cell setPlacementStatus PLACED
+        set net [odb::dbNet_create $block ${name}_out]
+        foreach load [$output getITerms] {
+          if {[$load getInst] ne $buffer} {
+            $load disconnect
+            $load connect $net
+          }
+        }
+        [$cell findITerm A] connect $output
+        [$cell findITerm Y] connect $net
+        lappend ready_added $cell
+        incr count
+      }
+      set after_hold [expr {min([pin_slack $pin min ff], [pin_slack $pin min tt])}]
+      set after_setup [pin_slack $pin max ss]
+      set per_ff [expr {max(5.0, ($after_hold - $hold) / $add)}]
+      set per_ss [expr {max(15.0, ($setup - $after_setup) / $add)}]
+    }
+  }
+  puts "route_timing: [llength $ready_added] eg_ready delay cells added"
+  return $ready_added
+}
+
+# The nets from each eg*_ready port through its buffer and delay cells to the slice pin. The
+# hold repair stopped on the port buffer's output (RSZ-3009, insert_buffer failed, first trial of
+# the shift session), so these nets are held out of it while it runs; the cells above mend them.
+proc ready_nets {} {
+  set block [ord::get_db_block]
+  set nets {}
+  foreach n {0 1 2 3 4 5 6 7} {
+    set net [[$block findBTerm eg${n}_ready] getNet]
+    while {$net ne "NULL"} {
+      lappend nets [$net getName]
+      set next NULL
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isInputSignal] && [regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+          set next [[$inst findITerm Y] getNet]
+        }
+      }
+      set net $next
+    }
+  }
+  return [get_nets $nets]
+}
+
+set delay_cells [get_lib_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}]
+set route_dont_use [get_lib_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7_75t_* *_ASAP7_75t_R *_ASAP7_75t_SL}]
