@@ -60,13 +60,17 @@ report_electrical "banned cells replaced"
 # free while slew and capacitance are repaired, hold repaired with the delay cells and 10 ps of
 # margin. SLVT is freed for setup, where a Vt swap keeps a cell in place. The repairs time the
 # top on the start's extraction; the resizer estimates nothing for the nets it adds, so slew and
-# capacitance get 20% margins.
+# capacitance get 20% margins. Setup is repaired only where it fails: with a 5 ps margin, as at the
+# slice, a trial of this stage on run 31's top resized 2,065 cells for paths that already met
+# setup (SS WNS +2.6 ps after the banned cells), and routed 9,343 nets again.
 set_dont_use [get_lib_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7_75t_* *_ASAP7_75t_R}]
 set hold_cells [get_lib_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}]
 unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design -slew_margin 20 -cap_margin 20
 set_case_analysis 0 [get_ports {scan_en test_mode}]
-repair_timing -setup -setup_margin 5
+if {[sta::worst_slack_cmd max] < 0} {
+  repair_timing -setup -setup_margin 0
+}
 set_dont_use [get_lib_cells *_ASAP7_75t_SL]
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin 10

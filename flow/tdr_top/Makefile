@@ -113,9 +113,12 @@ $(OUT)/6_route_drt.odb: $(OUT)/route.sum
 	export ROUTE_END_ITERATION=$(ROUTE_END_ITERATION); \
 	  $(ROUTE_OPENROAD) $(FLOW_DIR)/route.tcl 2>&1 | tee $(LOGS)/6_route.log
 
-# ROUTED EXTRACTION
-# The routed top extracted in a session of its own, for the two repair sessions after it.
+# ROUTED EXTRACTION AND CLOCK PIN SLEW
+# The routed top extracted in a session of its own; the clock session mends and routes the leaves
+# whose pins exceed the clock slew at TT, and the top is extracted again for the repair sessions.
 EXTRACT_RULES := $(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
+ROUTE_TIMING := $(FLOW_DIR)/route_timing.tcl $(ROOT)/eco/common.tcl $(ROOT)/flow/scripts/route_layers.tcl \
+                $(foreach view,slow typical fast,$(VIEWS)/tdr_slice_$(view).lib)
 
 $(OUT)/route_extract.sum: FORCE $(OUT)/6_route_drt.odb
 	$(call stamp,$(OUT)/6_route_drt.odb $(ROOT)/flow/scripts/extract.tcl $(EXTRACT_RULES))
@@ -124,12 +127,23 @@ $(OUT)/6_route_drt.spef: $(OUT)/route_extract.sum
 	export EXTRACT_ODB=$(OUT)/6_route_drt.odb EXTRACT_RULES=$(EXTRACT_RULES) EXTRACT_SPEF=$@; \
 	  $(OPENROAD) $(ROOT)/flow/scripts/extract.tcl 2>&1 | tee $(LOGS)/6_route_extract.log
 
-# SHIFT HOLD ON THE ROUTED TOP
-ROUTE_TIMING := $(FLOW_DIR)/route_timing.tcl $(ROOT)/eco/common.tcl $(ROOT)/flow/scripts/route_layers.tcl \
-                $(foreach view,slow typical fast,$(VIEWS)/tdr_slice_$(view).lib)
+$(OUT)/route_clock.sum: FORCE $(OUT)/6_route_drt.spef
+	$(call stamp,$(OUT)/6_route_drt.odb $(OUT)/6_route_drt.spef $(OUT)/reports/route_drc.rpt $(FLOW_DIR)/route_clock.tcl \
+	  $(ROUTE_TIMING) $(SDC_FILE))
 
-$(OUT)/route_shift.sum: FORCE $(OUT)/6_route_drt.spef
-	$(call stamp,$(OUT)/6_route_drt.odb $(OUT)/6_route_drt.spef $(FLOW_DIR)/route_shift.tcl $(ROUTE_TIMING) \
+$(OUT)/6_route_clock.odb: $(OUT)/route_clock.sum
+	$(ROUTE_OPENROAD) $(FLOW_DIR)/route_clock.tcl 2>&1 | tee $(LOGS)/6_route_clock.log
+
+$(OUT)/route_clock_extract.sum: FORCE $(OUT)/6_route_clock.odb
+	$(call stamp,$(OUT)/6_route_clock.odb $(ROOT)/flow/scripts/extract.tcl $(EXTRACT_RULES))
+
+$(OUT)/6_route_clock.spef: $(OUT)/route_clock_extract.sum
+	export EXTRACT_ODB=$(OUT)/6_route_clock.odb EXTRACT_RULES=$(EXTRACT_RULES) EXTRACT_SPEF=$@; \
+	  $(OPENROAD) $(ROOT)/flow/scripts/extract.tcl 2>&1 | tee $(LOGS)/6_route_clock_extract.log
+
+# SHIFT HOLD ON THE ROUTED TOP
+$(OUT)/route_shift.sum: FORCE $(OUT)/6_route_clock.spef
+	$(call stamp,$(OUT)/6_route_clock.odb $(OUT)/6_route_clock.spef $(FLOW_DIR)/route_shift.tcl $(ROUTE_TIMING) \
 	  $(ROOT)/constraints/tdr_top.shift.sdc)
 
 $(OUT)/6_route_shift.odb: $(OUT)/route_shift.sum
@@ -143,8 +157,8 @@ ROUTE_ECO_ROUNDS ?= 1
 
 $(OUT)/route_eco.sum: FORCE $(OUT)/6_route_shift.odb
 	@echo "rounds '$(ROUTE_ECO_ROUNDS)'" > $(OUT)/route_eco_options.txt
-	$(call stamp,$(OUT)/route_eco_options.txt $(OUT)/6_route_shift.odb $(OUT)/route_shift_nets.txt $(OUT)/6_route_drt.spef \
-	  $(OUT)/reports/route_drc.rpt $(FLOW_DIR)/route_eco.tcl $(ROUTE_TIMING) $(ROOT)/flow/scripts/route_markers.tcl \
+	$(call stamp,$(OUT)/route_eco_options.txt $(OUT)/6_route_shift.odb $(OUT)/route_shift_nets.txt $(OUT)/6_route_clock.spef \
+	  $(OUT)/reports/route_clock_drc.rpt $(FLOW_DIR)/route_eco.tcl $(ROUTE_TIMING) $(ROOT)/flow/scripts/route_markers.tcl \
 	  $(SDC_FILE))
 
 $(OUT)/6_route.odb: $(OUT)/route_eco.sum

@@ -1,11 +1,12 @@
 # ROUTE ECO
-# The second repair session on the routed top, in the functional mode, then the route of every
-# change together with the router's own last violations. The shift session before it
-# (route_shift.tcl) has placed its hold cells; this one times the functional mode on the
-# extraction, mends what the earlier stages' estimates left (the eg*_ready hold behind the routed
-# egress trunk, clock pin slew at TT, slew on nets that routed longer than their estimate, hold at
-# TT), checks setup after all of it, and routes the changed nets and the nets that the router's
-# markers name, among the wires that stay.
+# The last repair session on the routed top, in the functional mode, then the route of every
+# change together with the router's own last violations. The clock session (route_clock.tcl) has
+# mended and routed the register tree's leaves, and the shift session (route_shift.tcl) has placed
+# its hold cells; this one times the functional mode on the extraction after the clock session,
+# mends what the earlier stages' estimates left (the eg*_ready hold behind the routed egress
+# trunk, slew on nets that routed longer than their estimate, hold at TT), checks setup after all
+# of it, and routes the changed nets and the nets that the router's markers name, among the wires
+# that stay.
 source flow/tdr_top/route_timing.tcl
 source flow/scripts/route_markers.tcl
 read_db $out/6_route_shift.odb
@@ -24,7 +25,7 @@ source flow/scripts/route_layers.tcl
 # made before the extraction was read, stopped repair_design with EST-0104, inconsistent
 # parasitics state, in the first trial.)
 set shift_nets [read_names $out/route_shift_nets.txt]
-spef_without $out/6_route_drt.spef $shift_nets $out/6_route_func.spef
+spef_without $out/6_route_clock.spef $shift_nets $out/6_route_func.spef
 foreach corner $route_corners {
   read_spef -corner $corner $out/6_route_func.spef
 }
@@ -35,111 +36,6 @@ report_checks -path_delay min -group_path_count 5 -format end > $reports/route_f
 global_route -start_incremental
 set record [layout_record $block]
 set_dont_use $route_dont_use
-
-# CLOCK PIN SLEW AT TT
-# Sign-off holds every register's clock pin to 60 ps of slew at TT. The tree stage built the
-# register tree on the global route's estimate; where pins read over 55 ps on the extraction (the
-# 5 ps are for the nets changed here, routed afterwards), their leaf net is mended. In the first
-# trial, BUFx12 drivers taken to BUFx24 brought u_alloc.credit_batch_q[5] only from 75.8 to
-# 73.0 ps: the slew there comes from the leaf wire to a few far pins, not from the driver. So the
-# pins over the limit, when they are fewer than half of their net's sinks, get a buffer of their
-# own at their centroid on that net; otherwise the driver takes the next drive of its function
-# and Vt. Up to three rounds.
-set clock_slew_limit 55.0
-set clock_split_cell [$db findMaster BUFx4_ASAP7_75t_SL]
-proc tt_slew {pin} {
-  set scenes [list [sta::find_scene tt]]
-  set worst 0.0
-  foreach vertex [$pin vertices] {
-    foreach edge {rise fall} {
-      set worst [expr {max($worst, [$vertex slew_scenes_string $edge $scenes max 0 3])}]
-    }
-  }
-  return $worst
-}
-proc stronger_master {name} {
-  if {![regexp {^([A-Z0-9]+)x(\d*)(?:p(\d+))?([A-Za-z]*)_ASAP7_75t_([A-Z]+)$} $name -> stem whole fraction suffix vt]} {
-    error "route_eco: $name has no drive strength in its name"
-  }
-  set drive [drive_strength $whole $fraction]
-  set best ""
-  foreach other [lsort -unique [lmap cell [get_lib_cells -quiet */${stem}x*_ASAP7_75t_$vt] {get_name $cell}]] {
-    if {[regexp "^${stem}x(\\d*)(?:p(\\d+))?${suffix}_ASAP7_75t_${vt}\$" $other -> other_whole other_fraction]
-        && [[ord::get_db] findMaster $other] ne "NULL"} {
-      set strength [drive_strength $other_whole $other_fraction]
-      if {$strength > $drive && ($best eq "" || $strength < $best_strength)} {
-        set best $other
-        set best_strength $strength
-      }
-    }
-  }
-  return $best
-}
-set clock_pins [all_registers -clock_pins]
-set clock_mended {}
-for {set round 1} {$round <= 3} {incr round} {
-  set over {}
-  set worst 0.0
-  foreach pin $clock_pins {
-    set slew [tt_slew $pin]
-    set worst [expr {max($worst, $slew)}]
-    if {$slew > $clock_slew_limit} {
-      dict lappend over [get_full_name [get_nets -of_objects $pin]] [list $pin $slew]
-    }
-  }
-  puts [format "route_eco: clock pin slew round %d: worst %.1f ps at TT, %d nets with pins over %.1f ps" \
-          $round $worst [dict size $over] $clock_slew_limit]
-  if {![dict size $over]} {
-    break
-  }
-  dict for {name pins} $over {
-    set net [sta::sta_to_db_net [get_nets $name]]
-    set driver ""
-    set sinks 0
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver [$iterm getInst]
-      } else {
-        incr sinks
-      }
-    }
-    set worst_pin [lindex [lsort -real -index 1 -decreasing $pins] 0]
-    set label [format "%s %.1f ps" [get_full_name [lindex $worst_pin 0]] [lindex $worst_pin 1]]
-    if {2 * [llength $pins] < $sinks} {
-      set x 0
-      set y 0
-      foreach entry $pins {
-        lassign [[[sta::sta_to_db_pin [lindex $entry 0]] getInst] getLocation] px py
-        incr x $px
-        incr y $py
-      }
-      set buffer_name [$net getName]_tt_$round
-      set buffer [odb::dbInst_create $block $clock_split_cell $buffer_name]
-      $buffer setLocation [expr {$x / [llength $pins]}] [expr {$y / [llength $pins]}]
-      $buffer setPlacementStatus PLACED
-      set output [odb::dbNet_create $block ${buffer_name}_out]
-      foreach entry $pins {
-        set iterm [sta::sta_to_db_pin [lindex $entry 0]]
-        $iterm disconnect
-        $iterm connect $output
-      }
-      [$buffer findITerm A] connect $net
-      [$buffer findITerm Y] connect $output
-      lappend clock_mended $buffer_name
-      puts "route_eco: $buffer_name takes [llength $pins] of $sinks clock pins off [$net getName], worst $label"
-      continue
-    }
-    set master [[$driver getMaster] getName]
-    set stronger [stronger_master $master]
-    if {$stronger eq ""} {
-      puts "route_eco: [$driver getName] ($master) has no stronger drive; [llength $pins] clock pins stay over, worst $label"
-      continue
-    }
-    $driver swapMaster [$db findMaster $stronger]
-    lappend clock_mended [$driver getName]
-    puts "route_eco: [$driver getName] $master as $stronger for [llength $pins] of $sinks clock pins, worst $label"
-  }
-}
 
 # EGRESS READY HOLD
 # See route_timing.tcl. Counted in this mode, where SS setup bounds the cells; the shift session
@@ -367,11 +263,11 @@ puts "route_eco: [llength $strap_ends] strap ends beside slice pins on M5"
 foreach end $strap_ends {
   cut_strap_end {*}$end
 }
-set markers [router_markers $reports/route_drc.rpt]
+set markers [router_markers $reports/route_clock_drc.rpt]
 mend_causes $markers
 
 # ROUTE
-# The changed nets of both sessions and the nets that the route stage's markers name lose their
+# The changed nets of both sessions and the nets that the clock session's markers name lose their
 # wires and are routed again among the wires that stay, within the guides in the database (the
 # incremental global routes of both sessions gave the changed nets theirs). Then up to
 # ROUTE_ECO_ROUNDS rounds (make gives 1) on the nets that the markers left by then name, each

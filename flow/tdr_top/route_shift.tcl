@@ -1,17 +1,17 @@
 # SHIFT HOLD ON THE ROUTED TOP
-# The first of the two repair sessions on the routed top. Shift goes first, so that the functional
+# The second of the three sessions on the routed top, after the clock session. Shift goes first, so that the functional
 # session after it checks setup with the shift mode's delay cells in place, and its own hold cells
 # only add delay to paths that shift has already passed. The new cells are placed and given guides
 # here; their nets are routed in the route ECO stage.
 source flow/tdr_top/route_timing.tcl
-read_db $out/6_route_drt.odb
+read_db $out/6_route_clock.odb
 set block [ord::get_db_block]
 set ::clock_tree_built 1
 read_sdc constraints/tdr_top.shift.sdc
 source $platform/setRC.tcl
 source flow/scripts/route_layers.tcl
 foreach corner $route_corners {
-  read_spef -corner $corner $out/6_route_drt.spef
+  read_spef -corner $corner $out/6_route_clock.spef
 }
 report_corners "shift, routed"
 report_checks -path_delay min -group_path_count 5 -format end > $reports/route_shift_hold_before.rpt

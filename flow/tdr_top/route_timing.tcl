@@ -1,11 +1,12 @@
 # ROUTED TIMING
-# Shared by the two repair sessions on the routed top (route_shift.tcl, then route_eco.tcl). Each
-# reads one mode's SDC alone, since the functional SDC's false hold path from the reset ports would
-# hide the shift paths that it repairs. The routed top is timed on its extraction from a session of
-# its own (flow/scripts/extract.tcl), at the three corners that sign-off judges: hold and clock
-# slew at TT as well as SS and FF (run 31: clock pins at 75.8 ps at TT against sign-off's 60 ps,
-# and a reset port into a clock gate enable 9.5 ps short of hold at TT in shift, where the
-# earlier stages repaired at SS and FF only).
+# Shared by the three sessions on the routed top: the clock session (route_clock.tcl), then shift
+# hold (route_shift.tcl), then the functional repair and route (route_eco.tcl). The repair
+# sessions each read one mode's SDC alone, since the functional SDC's false hold path from the
+# reset ports would hide the shift paths that it repairs. The routed top is timed on its
+# extraction from a session of its own (flow/scripts/extract.tcl), at the three corners that
+# sign-off judges: hold and clock slew at TT as well as SS and FF (run 31: clock pins at 75.8 ps
+# at TT against sign-off's 60 ps, and a reset port into a clock gate enable 9.5 ps short of hold
+# at TT in shift, where the earlier stages repaired at SS and FF only).
 set out build/flow/tdr_top
 set reports $out/reports
 set platform $::env(FLOW_HOME)/platforms/asap7
@@ -151,10 +152,45 @@ proc pin_slack {pin side corner} {
 # asks for with 10 ps of margin and SS setup can give with 5 ps, counted again from the slacks
 # after each round. repair_timing -hold leaves these paths (RSZ-0064, runs 19 and 20), so the
 # cells are made in odb, as at the tree stage.
+proc add_ready_cell {block master buffer name} {
+  lassign [$buffer getLocation] x y
+  set output [[$buffer findITerm Y] getNet]
+  set cell [odb::dbInst_create $block $master $name]
+  $cell setLocation $x $y
+  $cell setPlacementStatus PLACED
+  set net [odb::dbNet_create $block ${name}_out]
+  foreach load [$output getITerms] {
+    if {[$load getInst] ne $buffer} {
+      $load disconnect
+      $load connect $net
+    }
+  }
+  [$cell findITerm A] connect $output
+  [$cell findITerm Y] connect $net
+  return $cell
+}
+proc remove_ready_cell {cell} {
+  set input [[$cell findITerm A] getNet]
+  set net [[$cell findITerm Y] getNet]
+  foreach load [$net getITerms] {
+    if {[$load getInst] ne $cell} {
+      $load disconnect
+      $load connect $input
+    }
+  }
+  odb::dbInst_destroy $cell
+  odb::dbNet_destroy $net
+}
+proc ready_slacks {pin} {
+  return [list [expr {min([pin_slack $pin min ff], [pin_slack $pin min tt])}] [pin_slack $pin max ss]]
+}
+# HB2xp67 first, counted from the slacks in up to three rounds; then single HB1xp67 cells, the
+# finer step, each kept only if SS setup keeps its margin.
 proc add_ready_delays {tag} {
   set block [ord::get_db_block]
   set db [ord::get_db]
   set ready_cell [$db findMaster HB2xp67_ASAP7_75t_L]
+  set fine_cell [$db findMaster HB1xp67_ASAP7_75t_L]
   set ready_hold_margin 10.0
   set ready_setup_margin 5.0
   set ready_added {}
@@ -171,8 +207,7 @@ proc add_ready_delays {tag} {
     set per_ff 15.0
     set per_ss 45.0
     for {set round 1} {$round <= 3} {incr round} {
-      set hold [expr {min([pin_slack $pin min ff], [pin_slack $pin min tt])}]
-      set setup [pin_slack $pin max ss]
+      lassign [ready_slacks $pin] hold setup
       set add [expr {max(0, int(ceil(($ready_hold_margin - $hold) / $per_ff)))}]
       set add [expr {min($add, int(floor(($setup - $ready_setup_margin) / $per_ss)))}]
       puts [format "route_timing: eg%d_ready round %d: hold %.1f ps (FF and TT), setup %.1f ps (SS), %d cells more" \
@@ -180,29 +215,29 @@ proc add_ready_delays {tag} {
       if {$add <= 0} {
         break
       }
-      lassign [$buffer getLocation] x y
-      set output [[$buffer findITerm Y] getNet]
       for {set i 0} {$i < $add} {incr i} {
-        set name eg${n}_ready_${tag}_delay_$count
-        set cell [odb::dbInst_create $block $ready_cell $name]
-        $cell setLocation $x $y
-        $cell setPlacementStatus PLACED
-        set net [odb::dbNet_create $block ${name}_out]
-        foreach load [$output getITerms] {
-          if {[$load getInst] ne $buffer} {
-            $load disconnect
-            $load connect $net
-          }
-        }
-        [$cell findITerm A] connect $output
-        [$cell findITerm Y] connect $net
-        lappend ready_added $cell
+        lappend ready_added [add_ready_cell $block $ready_cell $buffer eg${n}_ready_${tag}_delay_$count]
         incr count
       }
-      set after_hold [expr {min([pin_slack $pin min ff], [pin_slack $pin min tt])}]
-      set after_setup [pin_slack $pin max ss]
+      lassign [ready_slacks $pin] after_hold after_setup
       set per_ff [expr {max(5.0, ($after_hold - $hold) / $add)}]
       set per_ss [expr {max(15.0, ($setup - $after_setup) / $add)}]
+    }
+    for {set fine 0} {$fine < 2} {incr fine} {
+      lassign [ready_slacks $pin] hold setup
+      if {$hold >= $ready_hold_margin} {
+        break
+      }
+      set cell [add_ready_cell $block $fine_cell $buffer eg${n}_ready_${tag}_delay_$count]
+      lassign [ready_slacks $pin] after_hold after_setup
+      if {$after_setup < $ready_setup_margin} {
+        remove_ready_cell $cell
+        puts [format "route_timing: eg%d_ready: a HB1xp67 would leave %.1f ps of setup; not added" $n $after_setup]
+        break
+      }
+      lappend ready_added $cell
+      incr count
+      puts [format "route_timing: eg%d_ready: a HB1xp67 more, hold %.1f ps, setup %.1f ps" $n $after_hold $after_setup]
     }
   }
   puts "route_timing: [llength $ready_added] eg_ready delay cells added"
