@@ -1,6 +1,7 @@
 # ECO PROCEDURES
-# Shared by the ECO of each level: electrical counts, the layout record that finds what the
-# changes touched, and the replacement of the cells that the late kit update bans.
+# Shared by the ECO of each level and by the repair stages on each level's routed database:
+# electrical counts, the layout record that finds what the changes touched, legalization of the
+# changed cells, and the replacement of the cells that the late kit update bans.
 
 proc report_electrical {stage} {
   set counts {}
@@ -90,6 +91,127 @@ proc layout_changes {record block} {
   }
   dict set changes nets [dict values $changed]
   return $changes
+}
+
+# LEGALIZATION
+# Cells that kept their place and master are locked, so that only new and resized cells move.
+# A resized cell that was FIRM (the trunk, tree and delay cells of the tree stage) moves with
+# them and is FIRM again afterwards.
+proc legalize {record} {
+  set block [ord::get_db_block]
+  set changes [layout_changes $record $block]
+  set moving {}
+  foreach name [concat [dict get $changes added] [dict get $changes resized]] {
+    dict set moving $name 1
+  }
+  set locked {}
+  set firm {}
+  foreach inst [$block getInsts] {
+    set status [$inst getPlacementStatus]
+    if {[dict exists $moving [$inst getName]]} {
+      if {$status eq "FIRM"} {
+        $inst setPlacementStatus PLACED
+        lappend firm $inst
+      }
+    } elseif {$status eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  foreach inst $firm {
+    $inst setPlacementStatus FIRM
+  }
+  check_placement -verbose
+  global_connect
+}
+
+# Nets whose pins changed or whose cells moved, by name, for the next session.
+proc write_changed_nets {record path} {
+  set changes [layout_changes $record [ord::get_db_block]]
+  set channel [open $path w]
+  foreach net [dict get $changes nets] {
+    puts $channel [$net getName]
+  }
+  close $channel
+  foreach kind {added removed resized moved} {
+    puts "changes: cells $kind [llength [dict get $changes $kind]]"
+  }
+  puts "changes: [llength [dict get $changes nets]] nets changed"
+}
+
+proc read_names {path} {
+  set channel [open $path]
+  set names [split [string trim [read $channel]] \n]
+  close $channel
+  return $names
+}
+
+# PIN SLEW
+# The worst slew at a pin over both edges at the named corners, from its extraction.
+proc pin_slew {pin corners} {
+  set worst 0.0
+  foreach corner $corners {
+    set scenes [list [sta::find_scene $corner]]
+    foreach vertex [$pin vertices] {
+      foreach edge {rise fall} {
+        set worst [expr {max($worst, [$vertex slew_scenes_string $edge $scenes max 0 3])}]
+      }
+    }
+  }
+  return $worst
+}
+
+# SPLIT FAR PINS
+# Where the slew at a net's far pins comes from the wire's resistance, not from its driver, a
+# larger driver does not mend it: the far pins move to a buffer of their own. Entries are pairs of
+# load pin (odb) and the value that put it on the list; the worst pin left and every listed pin
+# within reach of it (database units, Manhattan) form a group, and each group gets a buffer of the
+# given master at its centroid, driven from the net. The count of buffers is returned.
+proc split_far_pins {net entries reach master suffix stage} {
+  set block [ord::get_db_block]
+  set entries [lsort -real -index 1 -decreasing $entries]
+  set count 0
+  while {[llength $entries]} {
+    lassign [[[lindex $entries 0 0] getInst] getLocation] x0 y0
+    set group {}
+    set rest {}
+    foreach entry $entries {
+      lassign [[[lindex $entry 0] getInst] getLocation] x y
+      if {abs($x - $x0) + abs($y - $y0) <= $reach} {
+        lappend group $entry
+      } else {
+        lappend rest $entry
+      }
+    }
+    set entries $rest
+    set x 0
+    set y 0
+    foreach entry $group {
+      lassign [[[lindex $entry 0] getInst] getLocation] px py
+      incr x $px
+      incr y $py
+    }
+    set buffer_name [$net getName]_${suffix}_$count
+    incr count
+    set buffer [odb::dbInst_create $block $master $buffer_name]
+    $buffer setLocation [expr {$x / [llength $group]}] [expr {$y / [llength $group]}]
+    $buffer setPlacementStatus PLACED
+    set output [odb::dbNet_create $block ${buffer_name}_out]
+    foreach entry $group {
+      set iterm [lindex $entry 0]
+      $iterm disconnect
+      $iterm connect $output
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $output
+    puts "$stage: $buffer_name takes [llength $group] pins off [$net getName]:\
+      [join [lmap entry $group {format "%s/%s %.1f ps" [[[lindex $entry 0] getInst] getName] [[[lindex $entry 0] getMTerm] getName] [lindex $entry 1]}] {, }]"
+  }
+  return $count
 }
 
 # BANNED CELLS

@@ -74,8 +74,27 @@ $(OUT)/route.sum: $(OUT)/7_groute.odb FORCE
 $(OUT)/7_route.odb: $(OUT)/route.sum
 	$(ROUTE_OPENROAD) $(FLOW_DIR)/route.tcl 2>&1 | tee $(LOGS)/7_route.log
 
-$(OUT)/final.sum: $(OUT)/7_route.odb FORCE
-	$(call stamp,$(OUT)/7_route.odb $(FLOW_DIR)/final.tcl $(ROOT)/flow/scripts/final.tcl $(FLOW_DIR)/corners.tcl \
+# ROUTED EXTRACTION AND ELECTRICAL REPAIR
+# The routed slice is extracted in a session of its own, and the repair session mends and routes
+# again what breaks the slew and capacitance limits on that extraction.
+EXTRACT_RULES := $(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
+
+$(OUT)/route_extract.sum: $(OUT)/7_route.odb FORCE
+	$(call stamp,$(OUT)/7_route.odb $(ROOT)/flow/scripts/extract.tcl $(EXTRACT_RULES))
+
+$(OUT)/7_route.spef: $(OUT)/route_extract.sum
+	export EXTRACT_ODB=$(OUT)/7_route.odb EXTRACT_RULES=$(EXTRACT_RULES) EXTRACT_SPEF=$@; \
+	  $(OPENROAD) $(ROOT)/flow/scripts/extract.tcl 2>&1 | tee $(LOGS)/7_route_extract.log
+
+$(OUT)/route_repair.sum: $(OUT)/7_route.spef FORCE
+	$(call stamp,$(OUT)/7_route.odb $(OUT)/7_route.spef $(OUT)/reports/route_drc.rpt $(FLOW_DIR)/route_repair.tcl \
+	  $(ROOT)/eco/common.tcl $(ROOT)/flow/scripts/route_layers.tcl $(FLOW_DIR)/corners.tcl $(SDC_FILE))
+
+$(OUT)/7_route_repair.odb: $(OUT)/route_repair.sum
+	$(ROUTE_OPENROAD) $(FLOW_DIR)/route_repair.tcl 2>&1 | tee $(LOGS)/7_route_repair.log
+
+$(OUT)/final.sum: $(OUT)/7_route_repair.odb FORCE
+	$(call stamp,$(OUT)/7_route_repair.odb $(FLOW_DIR)/final.tcl $(ROOT)/flow/scripts/final.tcl $(FLOW_DIR)/corners.tcl \
 	  $(FLOW_DIR)/summary.tcl $(SDC_FILE) $(ROOT)/flow/common.mk)
 
 $(OUT)/8_final.odb: $(OUT)/final.sum

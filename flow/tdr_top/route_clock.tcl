@@ -32,21 +32,10 @@ set record [layout_record $block]
 set clock_slew_limit 57.0
 set group_reach [expr {20 * $dbu}]
 set split_cell [$db findMaster BUFx4_ASAP7_75t_SL]
-proc tt_slew {pin} {
-  set scenes [list [sta::find_scene tt]]
-  set worst 0.0
-  foreach vertex [$pin vertices] {
-    foreach edge {rise fall} {
-      set worst [expr {max($worst, [$vertex slew_scenes_string $edge $scenes max 0 3])}]
-    }
-  }
-  return $worst
-}
-
 set over {}
 set worst 0.0
 foreach pin [all_registers -clock_pins] {
-  set slew [tt_slew $pin]
+  set slew [pin_slew $pin tt]
   set worst [expr {max($worst, $slew)}]
   if {$slew > $clock_slew_limit} {
     dict lappend over [get_full_name [get_nets -of_objects $pin]] [list [sta::sta_to_db_pin $pin] $slew]
@@ -56,45 +45,7 @@ puts [format "route_clock: worst clock pin slew %.1f ps at TT, %d leaf nets with
         $worst [dict size $over] $clock_slew_limit]
 set added 0
 dict for {name pins} $over {
-  set net [sta::sta_to_db_net [get_nets $name]]
-  set pins [lsort -real -index 1 -decreasing $pins]
-  set group_count 0
-  while {[llength $pins]} {
-    lassign [[[lindex $pins 0 0] getInst] getLocation] x0 y0
-    set group {}
-    set rest {}
-    foreach entry $pins {
-      lassign [[[lindex $entry 0] getInst] getLocation] x y
-      if {abs($x - $x0) + abs($y - $y0) <= $group_reach} {
-        lappend group $entry
-      } else {
-        lappend rest $entry
-      }
-    }
-    set pins $rest
-    set x 0
-    set y 0
-    foreach entry $group {
-      lassign [[[lindex $entry 0] getInst] getLocation] px py
-      incr x $px
-      incr y $py
-    }
-    set buffer_name [$net getName]_tt_$group_count
-    incr group_count
-    set buffer [odb::dbInst_create $block $split_cell $buffer_name]
-    $buffer setLocation [expr {$x / [llength $group]}] [expr {$y / [llength $group]}]
-    $buffer setPlacementStatus PLACED
-    set output [odb::dbNet_create $block ${buffer_name}_out]
-    foreach entry $group {
-      set iterm [lindex $entry 0]
-      $iterm disconnect
-      $iterm connect $output
-    }
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm Y] connect $output
-    incr added
-    puts "route_clock: $buffer_name takes [join [lmap entry $group {format "%s/%s %.1f ps" [[[lindex $entry 0] getInst] getName] [[[lindex $entry 0] getMTerm] getName] [lindex $entry 1]}] {, }] off [$net getName]"
-  }
+  incr added [split_far_pins [sta::sta_to_db_net [get_nets $name]] $pins $group_reach $split_cell tt route_clock]
 }
 
 legalize $record

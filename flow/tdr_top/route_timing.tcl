@@ -74,63 +74,6 @@ proc spef_without {path nets copy} {
   puts "route_timing: [llength $nets] changed nets, $dropped of them left out of the extraction"
 }
 
-# LEGALIZATION
-# Cells that kept their place and master are locked, so that only new and resized cells move.
-# A resized cell that was FIRM (the trunk, tree and delay cells of the tree stage) moves with
-# them and is FIRM again afterwards.
-proc legalize {record} {
-  set block [ord::get_db_block]
-  set changes [layout_changes $record $block]
-  set moving {}
-  foreach name [concat [dict get $changes added] [dict get $changes resized]] {
-    dict set moving $name 1
-  }
-  set locked {}
-  set firm {}
-  foreach inst [$block getInsts] {
-    set status [$inst getPlacementStatus]
-    if {[dict exists $moving [$inst getName]]} {
-      if {$status eq "FIRM"} {
-        $inst setPlacementStatus PLACED
-        lappend firm $inst
-      }
-    } elseif {$status eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
-  }
-  detailed_placement
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
-  foreach inst $firm {
-    $inst setPlacementStatus FIRM
-  }
-  check_placement -verbose
-  global_connect
-}
-
-# Nets whose pins changed or whose cells moved, by name, for the next session.
-proc write_changed_nets {record path} {
-  set changes [layout_changes $record [ord::get_db_block]]
-  set channel [open $path w]
-  foreach net [dict get $changes nets] {
-    puts $channel [$net getName]
-  }
-  close $channel
-  foreach kind {added removed resized moved} {
-    puts "route_timing: cells $kind [llength [dict get $changes $kind]]"
-  }
-  puts "route_timing: [llength [dict get $changes nets]] nets changed"
-}
-
-proc read_names {path} {
-  set channel [open $path]
-  set names [split [string trim [read $channel]] \n]
-  close $channel
-  return $names
-}
-
 proc pin_slack {pin side corner} {
   set worst ""
   foreach path [find_timing_paths -to $pin -path_delay $side -scenes $corner] {
