@@ -329,3 +329,33 @@ is built. Area is standard cells plus macros.
      - 16 router markers after iteration 12 (14 at VSS strap ends, 2 at a slice's edge)
      -
      - `Top route on the first closure's slice <top_route_markers.rst>`_
+   * - 32
+     - top
+     - route ECO on run 31's route in the session before run 33 (shift hold, eg*_ready delay cells on the extraction, clock pin slew, slew), 73 nets routed again; its full sign-off did not finish before the machine was replaced
+     - +10.8 extracted at SS
+     - 0.0
+     - -11.3 at SS, -20.4 at FF (eg3_ready, eg7_ready)
+     - 0
+     - 0 router markers
+     - 21,980 cells plus 8 slices
+     - `Repair on the routed, extracted levels <top_route_eco.rst>`_
+   * - 33
+     - slice
+     - rebuilt from the committed files on a new machine; slew repair stage on the routed extraction (24 buffers on 8 scan_en and test_mode nets); full sign-off PASS
+     - +9.9 (sign-off)
+     - 0.0
+     - +5.1 (sign-off, FF)
+     - 0
+     - 0; sign-off DRC passes
+     - 7,149.5 um2 cell area
+     - `Slice rebuilt from the committed files <slice_rebuild.rst>`_
+   * - 35
+     - slice
+     - ECO for the late kit update on run 33: 13 banned instances rebuilt, 39 cells added, 14 resized, routed again within the kept guides; sign-off PASS
+     - +7.0 (sign-off, variant)
+     - 0.0
+     - +11.7 (sign-off)
+     - not reported (incremental global route)
+     - 0; sign-off DRC passes
+     -
+     - `Slice rebuilt from the committed files <slice_rebuild.rst>`_

@@ -12,17 +12,20 @@ the allocator and the crossbar in a spine between two rows of slices.
 ![Top run 31: two rows of four slices around the spine, with the port margins at the die edges](runs/top_final.png)
 
 The design is not signed off at the top. The slice is: its first closure,
-run 27, ends SIGNOFF PASS in `signoff run signoff/tdr_slice.toml` (29 checks,
-SS setup +3.3 ps, FF hold +9.2 ps, IR and DRC clean, 31.1 mW), and the late
-kit update applied to it by ECO (run 29, `make eco-slice`) replaces its 14
-banned instances, routes clean and ends SIGNOFF PASS in
-`signoff run signoff/tdr_slice_eco.toml` (runs/slice_eco.rst). The RTL is frozen with
+built again from the committed files on a new machine (run 33, with a slew
+repair stage on the routed extraction that this rebuild needed), ends SIGNOFF
+PASS in `signoff run signoff/tdr_slice.toml` (29 checks, SS setup +9.9 ps, FF
+hold +5.1 ps, IR 0.37% and 0.41%, DRC clean, 31.2 mW; runs/slice_rebuild.rst).
+Run 27 was the first closure before it. The late kit update applied to run 33
+by ECO (run 35, `make eco-slice`) replaces its 13 banned instances, routes
+clean and ends SIGNOFF PASS in `signoff run signoff/tdr_slice_eco.toml`
+(runs/slice_rebuild.rst, runs/slice_eco.rst for the stage). The RTL is frozen with
 the slice outline (runs/rtl_freeze.rst); one change since, the scan chains'
 order through the slices at the top, came from run 19's flat timing.
 
-The slice's `clk_core` tree meets the plan (187.1 to 225.4 ps at SS against
-240 ps and 40 ps of spread). Its `clk_egress` tree does not: 159.2 ps
-against 110 ps, after three topologies were tried, because the clock pin sits
+The slice's `clk_core` tree meets the plan (188.7 to 222.4 ps at SS against
+240 ps and 40 ps of spread, run 33). Its `clk_egress` tree does not: 137.6 ps
+against 110 ps (run 33; 159.2 ps in run 27), after three topologies were tried, because the clock pin sits
 on the spine side and the egress logic on the outer edge
 (runs/slice_clock_tree.rst, signoff/pending).
 
@@ -55,21 +58,21 @@ port's shift hold at TT, -9.5 ps) and electrical (7 slew pins) open.
 | mutants, slice draw | 26 of 30, 14 of 20 in control | 27 of 30; 15 of 20 in control | slice `signoff --only mutants`, runs/slice_mutants.rst |
 | slice cells | about 22,000 (ceiling 44,000) | 34,490 at `CAND_DEPTH` 10 | slice synthesis, runs/slice_first_synthesis.rst |
 | top cells | about 18,000 (ceiling 36,000) | 21,980 plus 8 slices | top synthesis, runs/top_trial_placement.rst |
-| slice sign-off in full | SIGNOFF PASS | SIGNOFF PASS, 29 checks (run 27) | slice `signoff --record`, runs/slice_clock_tree.rst |
-| slice ECO for the late kit update | SIGNOFF PASS, no banned instance | SIGNOFF PASS, 29 checks (run 29), 0 banned instances in 313,034, SS setup +3.5 ps, FF hold +10.1 ps, 31.3 mW | `make eco-slice`, `make banned-check`, `signoff run signoff/tdr_slice_eco.toml` |
-| slice setup, extracted, SS | no violation | +3.3 ps (run 27, sign-off) | slice `signoff` |
-| slice hold, extracted, SS and FF | no violation | +9.2 ps at FF in both modes (run 27, sign-off) | slice `signoff` |
-| slice routing and DRC | no violation | 0 router violations, DRC and LVS pass (run 27) | slice `signoff` |
-| slice IR drop | at most 0.5% | passes at 31.1 mW (run 27) | slice `signoff` |
-| clk_core insertion inside the slice | at most 240 ps, 40 ps spread | 187.1 to 225.4 ps at SS, spread 38.3 ps (run 27, extracted) | `make slice-clock-check` |
-| clk_egress insertion inside the slice | at most 110 ps | 159.2 ps at SS (run 27); best 150.9 ps (run 24, whose clock slew failed) | `make slice-clock-check`, runs/slice_clock_tree.rst |
+| slice sign-off in full | SIGNOFF PASS | SIGNOFF PASS, 29 checks (run 33; run 27 before it) | slice `signoff --record`, runs/slice_rebuild.rst |
+| slice ECO for the late kit update | SIGNOFF PASS, no banned instance | SIGNOFF PASS, 30 checks (run 35 on run 33), 0 banned instances in 311,647, setup +7.0 ps, hold +11.7 ps, 31.4 mW; run 29 on run 27 passed 29 | `make eco-slice`, `make banned-check`, `signoff run signoff/tdr_slice_eco.toml` |
+| slice setup, extracted, SS | no violation | +9.9 ps (run 33, sign-off) | slice `signoff` |
+| slice hold, extracted, SS and FF | no violation | +5.1 ps at FF (run 33, sign-off) | slice `signoff` |
+| slice routing and DRC | no violation | 0 router violations, DRC and LVS pass (run 33) | slice `signoff` |
+| slice IR drop | at most 0.5% | 0.37% VDD, 0.41% VSS at 31.2 mW (run 33) | slice `signoff` |
+| clk_core insertion inside the slice | at most 240 ps, 40 ps spread | 188.7 to 222.4 ps at SS, spread 33.7 ps (run 33, extracted) | `make slice-clock-check` |
+| clk_egress insertion inside the slice | at most 110 ps | 137.6 ps at SS (run 33); 159.2 ps in run 27 | `make slice-clock-check`, runs/slice_clock_tree.rst |
 | clk_core insertion, top port to every register | at most 595 ps | 537.8 ps at SS (run 31, flat timing of both extracted levels); run 30: 575.6 ps | `make flat-timing`, runs/top_route_markers.rst |
 | clk_core skew across slices and top | at most 100 ps | 85.6 ps at SS (run 31, flat timing); run 30: 92.2 ps | `make flat-timing` |
 | setup and hold inside the die, flat | no violation | run 31: SS setup +10.8 ps, hold +11.5 ps; FF hold +2.2 ps, shift +10.6 ps; run 30: FF hold -14.2 ps | `make flat-timing`, runs/top_route_markers.rst |
 | egress ports at the top | 450 ps at the die edge | SS setup passes (run 30 sign-off; run 31 final stage); `eg*_ready` hold at FF -49.2 ps (run 31, final stage) | top `signoff`, run 30; runs/top_route_markers.rst |
 | slice utilization | 53% at RTL freeze | 53.3% at the floorplan, 57.6% routed | runs/rtl_freeze.rst, slice `signoff` |
 | channels between slices | at most 12 um | 11.96 um | `make top-check` |
-| SLVT share | at most 25% of cells | 2.5% slice (run 27), 11.5% of 30,489 top cells (run 31) | final stage summary, `top-check-final` |
+| SLVT share | at most 25% of cells | 2.5% of 40,609 slice cells (run 33), 11.5% of 30,489 top cells (run 31) | final stage summary, `top-check-final` |
 | scan shift through every chain | all chains shift | slice: 4 of 4 chains; top with eight slices: all chains, 5,277 top scan flops (84 s, run 31) | `scan-check-final` |
 | four-state run of tdr_top after reset | no control output unknown | PASS, 264 of 264 flits | `make four-state` |
 | slice floorplan rules on the final database | all hold | all hold | `floorplan-check-final` |
