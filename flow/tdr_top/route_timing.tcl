@@ -143,7 +143,9 @@ proc add_ready_delays {tag} {
     foreach iterm [[[$block findBTerm eg${n}_ready] getNet] getITerms] {
       set buffer [$iterm getInst]
     }
-    if {$buffer eq "" || ![string match BUF* [[$buffer getMaster] getName]]} {
+    # The first cell is the port buffer, or a delay cell that an earlier hold repair put ahead of
+    # it (run 34: HB4xp67 at eg1_ready and eg2_ready from the global route stage).
+    if {$buffer eq "" || ![regexp {^(BUF|HB)} [[$buffer getMaster] getName]]} {
       error "route_timing: eg${n}_ready has no port buffer"
     }
     set count 0
