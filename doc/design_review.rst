@@ -295,13 +295,14 @@ measured floorplan and delays. The review found items 19 to 21.
        the top grid drawn to 2.4% at the first closure.
      - ``ir`` in the top's sign-off at both closures
 
-Run status of items 19 to 21: the slice clock check on slice run 27 passes
-``clk_core`` (187.1 to 225.4 ps) and fails ``clk_egress`` (159.2 ps against
-110 ps), which stays open. On the first closure's slice, flat timing of top
-run 31 reads 537.8 ps of ``clk_core`` insertion and 85.6 ps of skew at SS
-(limits 595 and 100), with the trunk and H-tree routed on M6 and M7. Sign-off
-measured the top's IR drop on the redrawn grid in run 30: 2.26% on VDD and
-2.24% on VSS at 267.4 mW, under the 2.4% that item 21 leaves for the ECO.
+Run status of items 19 to 21: the slice clock check on slice run 33 passes
+``clk_core`` (188.7 to 222.4 ps) and fails ``clk_egress`` (137.6 ps against
+110 ps), which stays open. Flat timing of top run 34, on slice run 33, reads
+559.9 ps of ``clk_core`` insertion and 107.2 ps of skew at SS (limits 595 and
+100; run 31 read 537.8 and 85.6 ps), with the trunk and H-tree routed on M6
+and M7. Sign-off measured the top's IR drop on the redrawn grid in run 30:
+2.26% on VDD and 2.24% on VSS at 267.4 mW, under the 2.4% that item 21 leaves
+for the ECO.
 
 These were also noted and are not faults. The first-grant latency is exactly
 the 5-cycle limit once the one-hot decode stage is counted, so no stage may be

@@ -295,17 +295,20 @@ Open items
 
 These hold for the first closure as it stands:
 
-* The slice is signed off (slice run 27, SIGNOFF PASS), and so is its ECO
-  for the late kit update (run 29). Its ``clk_egress`` tree reaches the
-  egress registers in 159.2 ps at SS against the 110 ps of the clock plan,
-  and the top's egress budget must carry the difference.
-* The top is not signed off. Run 31, on the first closure's slice, passes
-  flat timing at SS and FF with 537.8 ps of ``clk_core`` insertion and 85.6 ps
-  of skew at SS; ``eg*_ready`` hold into the slices misses by 49.2 ps at FF and
-  two router markers remain at VSS strap ends. Run 30's full sign-off read IR
-  at 2.26% on VDD and 2.24% on VSS and passed LVS. The run record *Top route on
-  the first closure's slice* gives the figures.
-* The top's ECO for the late kit update is written but has not run.
+* The slice is signed off (slice run 33, the first closure rebuilt from the
+  committed files, SIGNOFF PASS), and so is its ECO for the late kit update
+  (run 35). Its ``clk_egress`` tree reaches the egress registers in 137.6 ps
+  at SS against the 110 ps of the clock plan, and the top's egress budget
+  must carry the difference.
+* The top is not signed off. Run 34, on slice run 33, passes flat timing at
+  SS and FF inside the die, with 559.9 ps of ``clk_core`` insertion and
+  107.2 ps of skew at SS against 100; ``eg*_ready`` hold into the far
+  columns' slices misses by 21.7 ps at FF, and the route ends with no router
+  marker. Run 30's full sign-off read IR at 2.26% on VDD and 2.24% on VSS and
+  passed LVS. The run record *Repair on the routed, extracted levels* gives
+  the figures.
+* The top's ECO for the late kit update (run 36) stopped in detailed route on
+  a pin with no access point, and has no database.
 * The top views listed above have been built only from the top of run 19,
   which still has ``clk_egress`` at the spine's west end.
 

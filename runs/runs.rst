@@ -359,3 +359,23 @@ is built. Area is standard cells plus macros.
      - 0; sign-off DRC passes
      -
      - `Slice rebuilt from the committed files <slice_rebuild.rst>`_
+   * - 34
+     - top
+     - abstract of slice run 33 to GDS: route, then the clock, shift and functional sessions on the extraction with the route of their changes; sign-off --only structure, slack, clocks, electrical, routing; flat timing
+     - +5.8 extracted at SS; flat +33.3
+     - 0.0
+     - -21.7 at FF (eg0_ready, 4 endpoints); flat +6.0 at FF
+     - 0
+     - 16 router markers after iteration 12, 0 after the functional session's route
+     - 30,540 top cells plus 8 slices
+     - `Repair on the routed, extracted levels <top_route_eco.rst>`_
+   * - 36
+     - top
+     - ECO for the late kit update on run 34: 2,124 banned instances replaced, 2,067 cells resized, 9,327 nets routed again; detailed route stopped with DRT-1231
+     - 0.0 (variant extraction, SS)
+     - 0.0
+     - -39.4 at FF (eg*_ready)
+     - not reported (incremental global route)
+     - route stopped
+     -
+     - `Repair on the routed, extracted levels <top_route_eco.rst>`_

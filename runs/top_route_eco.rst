@@ -74,3 +74,100 @@ counted after the route on the extraction, bounded by SS setup (run 32:
 -20.4 ps). A faster far trunk was weighed and not built: splitting a trunk
 segment of about 120 um saves about as much wire delay at FF as the new
 repeater adds, and makes the far slices' egress outputs later at SS.
+
+Run 34: the top on slice run 33
+-------------------------------
+
+``make final-top`` from the abstract of slice run 33 (`Slice rebuilt from the
+committed files <slice_rebuild.rst>`_), placement and the tree stage on four
+threads, detailed route and the clock session on twelve.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - result
+   * - tree stage (global-route estimate)
+     - ``clk_core`` insertion 514.2 ps, skew 99.2 ps at SS; ``clk_egress`` at
+       the slice pins 112.9 to 173.7 ps at SS
+   * - global route with repair and the shift pass
+     - SS setup +20.3 ps, FF hold +6.7 ps; shift FF hold +10.2 ps
+   * - detailed route (iteration 12, 2,299 s)
+     - 16 markers (8 Metal Spacing, 8 Short)
+   * - clock session (extraction)
+     - worst register clock pin slew 73.7 ps at TT on one leaf of the
+       register tree; three BUFx4 take six far pins
+       (``u_xbar.u_sched.gnt_mask[4]`` and five more); the 4 changed nets
+       routed in 1,482 s
+   * - shift session (extraction)
+     - 2 cells; TT hold -17.0 ps and FF hold -55.4 ps left, all on
+       ``eg*_ready``, whose nets the session leaves to the next
+   * - functional session (extraction)
+     - 17 ``eg*_ready`` delay cells (the near columns reach +10.3 to
+       +12.7 ps of hold; at ``eg0_ready`` a further HB1xp67 would leave
+       -4.8 ps of SS setup); 2 slew pins mended; 21 cells added, 3 resized,
+       38 nets changed; 62 strap ends beside slice pins cut; the changes
+       routed in 1,016 s to 0 router markers
+   * - final stage (extracted, views for the slices)
+     - SS setup +5.8 ps, SS hold +19.2 ps, FF hold -21.7 ps (TNS -71.1 ps)
+
+The functional session first stopped at ``eg1_ready``: the global route
+stage's hold repair had put an HB4xp67 ahead of the port buffer, and the
+session looked for a buffer there. It now takes a delay cell as the port's
+first cell too; the clock and shift sessions, which do not call that
+procedure, were not run again after the fix.
+
+Sign-off checks on run 34 (``signoff run signoff/tdr_top.toml --only
+structure,slack,clocks,electrical,routing -j 4``): structure passes (6 of
+6). Electrical passes every item and fails only on its pending row, which is
+removed. Slack: SS setup, TT hold and SS hold pass in both modes; FF hold
+misses by 21.7 ps at ``eg0_ready`` into ``u_slice0/eg_ready``, 4 endpoints
+(the far columns) in each mode. The reset port's shift hold at TT, -9.5 ps in
+run 31, passes.
+
+Flat timing on run 34 (``make flat-timing``, both levels extracted):
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - func setup / hold WNS (ps)
+     - shift setup / hold WNS (ps)
+     - clk_core insertion / skew (ps)
+     - clk_egress insertion / skew (ps)
+   * - SS
+     - +33.3 / +14.6
+     - +8,933.8 / +29.6
+     - 559.9 / 107.2 (limits 595 / 100)
+     - 353.0 / 134.2
+   * - FF
+     - +456.5 / +6.0
+     - +9,367.2 / +11.6
+     - 436.1 / 116.8
+     - 272.7 / 106.7
+
+Setup and hold pass inside the die at both corners. ``clk_core`` skew misses
+its limit at SS by 7.2 ps: the slices' registers arrive at 487.1 to 547.2 ps
+and the top's at 452.6 to 559.9 ps. The latest is
+``u_alloc.gen_count[35].value[3]``, behind one of the allocator's count clock
+gates (``report_clock_latency`` on the top with the slice views gives the
+same 559.9 ps there). Run 31 had the top's registers at 452.2 to 531.7 ps.
+That gated tree's delay was not traced further.
+
+``make top-check-final``: every rule holds, SLVT 11.5% of 30,540 top cells.
+``make port-delay-check``: 1,048 egress ports pass in both modes.
+
+Run 36: the top's ECO on run 34
+-------------------------------
+
+``make eco-top`` on run 34 with the ECO slice of run 35: 2,108
+lowest-drive SLVT cells and 16 AOI or OAI gates of five or more inputs were
+banned instances; after the replacement and repair on the variant's
+extraction, SS setup 0.0 ps and FF hold -39.4 ps (the ``eg*_ready`` ports), no
+slew violation; 118 cells added, 81 swapped, 2,067 resized, 509 moved and
+9,327 nets routed again. Setup was repaired because the variant's capacitance
+took SS setup to -0.8 ps at the start. The detailed route stopped with
+DRT-1231: ``u_alloc.gen_count[50].value[4]$_DFF_P_/SE`` has no access point.
+No ECO database was written, so the top's banned count and its ECO sign-off
+have not run. The kit notes name the remedy that the next run takes: destroy
+the wires of the nets at the pins that the router names and route again.

@@ -29,20 +29,24 @@ against 110 ps (run 33; 159.2 ps in run 27), after three topologies were tried, 
 on the spine side and the egress logic on the outer edge
 (runs/slice_clock_tree.rst, signoff/pending).
 
-The top was built twice on the first closure's slice (runs/top_route_markers.rst).
-Run 30 went through a full `signoff run signoff/tdr_top.toml --record`:
-SIGNOFF FAIL with 19 checks passing, among them LVS, IR (2.26% on VDD and
-2.24% on VSS at 267.4 mW), equivalence, crossings and power; SS setup passes,
-and the egress ports meet their budget at SS. It failed on its clock trunk,
-whose rule widened every layer: the router took a trunk net 100 um along M2,
-FF hold missed by 68.2 ps at the ports into the slices, and the widened drops
-broke Rect Only. Run 31 gives the trunk rule to M6 and M7 alone: flat timing
-across both levels passes at SS and FF (insertion 537.8 ps and skew 85.6 ps at
-SS against 595 and 100), the route ends with 2 router markers, and the final
-stage reads SS setup +10.8 ps with one class of miss left, `eg*_ready` hold at
-FF (-49.2 ps). Run 31 has not had a full sign-off: `signoff --only` on it
-passes structure and LVS and leaves slack (`eg*_ready` hold at FF, a reset
-port's shift hold at TT, -9.5 ps) and electrical (7 slew pins) open.
+The top was built on the first closure's slice in runs 30, 31 and 32
+(runs/top_route_markers.rst, runs/top_route_eco.rst) and again on slice run 33
+as run 34, whose routed database now goes through sessions on its own
+extraction at SS, TT and FF: clock pin slew, shift hold, and the functional
+repair, each routing its changes (runs/top_route_eco.rst). Run 34 ends with 0
+router markers; `signoff --only` passes structure and electrical, and slack
+passes everywhere but `eg*_ready` hold into the far columns' slices at FF
+(-21.7 ps at `eg0_ready`, 4 endpoints in each mode), which is the limit of the
+top: the egress trunk is clocked about as late at FF as at SS, since its delay
+is mostly wire, while a delay cell on the port net costs 2.6 times at SS what
+it gives at FF. Flat timing of both extracted levels passes setup and hold at
+SS and FF; `clk_core` insertion is 559.9 ps against 595 and skew 107.2 ps
+against 100, the latest register sitting behind one of the allocator's count
+clock gates. Run 30 is the last full `signoff run signoff/tdr_top.toml
+--record` (SIGNOFF FAIL, 19 checks pass; IR 2.26% on VDD and 2.24% on VSS at
+267.4 mW, LVS passes). The top's ECO (run 36) stopped in detailed route with a
+pin that had no access point (DRT-1231), so the top's ECO is not signed off
+and its banned count has no database.
 
 ## Targets and results
 
@@ -66,19 +70,19 @@ port's shift hold at TT, -9.5 ps) and electrical (7 slew pins) open.
 | slice IR drop | at most 0.5% | 0.37% VDD, 0.41% VSS at 31.2 mW (run 33) | slice `signoff` |
 | clk_core insertion inside the slice | at most 240 ps, 40 ps spread | 188.7 to 222.4 ps at SS, spread 33.7 ps (run 33, extracted) | `make slice-clock-check` |
 | clk_egress insertion inside the slice | at most 110 ps | 137.6 ps at SS (run 33); 159.2 ps in run 27 | `make slice-clock-check`, runs/slice_clock_tree.rst |
-| clk_core insertion, top port to every register | at most 595 ps | 537.8 ps at SS (run 31, flat timing of both extracted levels); run 30: 575.6 ps | `make flat-timing`, runs/top_route_markers.rst |
-| clk_core skew across slices and top | at most 100 ps | 85.6 ps at SS (run 31, flat timing); run 30: 92.2 ps | `make flat-timing` |
-| setup and hold inside the die, flat | no violation | run 31: SS setup +10.8 ps, hold +11.5 ps; FF hold +2.2 ps, shift +10.6 ps; run 30: FF hold -14.2 ps | `make flat-timing`, runs/top_route_markers.rst |
-| egress ports at the top | 450 ps at the die edge | SS setup passes (run 30 sign-off; run 31 final stage); `eg*_ready` hold at FF -49.2 ps (run 31, final stage) | top `signoff`, run 30; runs/top_route_markers.rst |
+| clk_core insertion, top port to every register | at most 595 ps | 559.9 ps at SS (run 34, flat timing of both extracted levels); run 31: 537.8 ps | `make flat-timing`, runs/top_route_markers.rst |
+| clk_core skew across slices and top | at most 100 ps | 107.2 ps at SS (run 34, flat timing; latest register behind an allocator count gate); run 31: 85.6 ps | `make flat-timing` |
+| setup and hold inside the die, flat | no violation | run 34: SS setup +33.3 ps, hold +14.6 ps; FF hold +6.0 ps, shift +11.6 ps | `make flat-timing`, runs/top_route_markers.rst |
+| egress ports at the top | 450 ps at the die edge | SS setup passes (run 34, sign-off --only slack); `eg*_ready` hold at FF -21.7 ps at 4 far-column endpoints (run 34); run 31: -49.2 ps | top `signoff`, run 30; runs/top_route_markers.rst |
 | slice utilization | 53% at RTL freeze | 53.3% at the floorplan, 57.6% routed | runs/rtl_freeze.rst, slice `signoff` |
 | channels between slices | at most 12 um | 11.96 um | `make top-check` |
-| SLVT share | at most 25% of cells | 2.5% of 40,609 slice cells (run 33), 11.5% of 30,489 top cells (run 31) | final stage summary, `top-check-final` |
-| scan shift through every chain | all chains shift | slice: 4 of 4 chains; top with eight slices: all chains, 5,277 top scan flops (84 s, run 31) | `scan-check-final` |
+| SLVT share | at most 25% of cells | 2.5% of 40,609 slice cells (run 33), 11.5% of 30,540 top cells (run 34) | final stage summary, `top-check-final` |
+| scan shift through every chain | all chains shift | slice: 4 of 4 chains; top with eight slices: all chains, 5,277 top scan flops (run 34) | `scan-check-final` |
 | four-state run of tdr_top after reset | no control output unknown | PASS, 264 of 264 flits | `make four-state` |
 | slice floorplan rules on the final database | all hold | all hold | `floorplan-check-final` |
-| top routing | no violation | 2 router markers (run 31, after the route ECO stage); run 30's sign-off: 16 (12 Rect Only on the trunk, 4 M6 shorts at a slice edge) | runs/top_route_markers.rst |
-| top floorplan rules on the final database | all hold | all hold, channels 11.958 um (run 31) | `top-check-final` |
-| top sign-off in full | SIGNOFF PASS | SIGNOFF FAIL, 19 checks pass (run 30); failed: gatesim (bench fixed since, 24 of 24), structure (a stray dummy load, fixed in run 31), clocks (TT clock slew at 3 pins); open: routing, drc, slack, electrical, sdc; run 31 not signed off in full | top `signoff --record`, run 30, runs/top_route_markers.rst |
+| top routing | no violation | 0 router markers (run 34, after the functional session's route); run 30's sign-off: 16 | runs/top_route_markers.rst |
+| top floorplan rules on the final database | all hold | all hold (run 34) | `top-check-final` |
+| top sign-off in full | SIGNOFF PASS | run 34: `signoff --only` passes structure and electrical, slack open on `eg*_ready` hold at FF (-21.7 ps); run 30, the last full run: SIGNOFF FAIL, 19 checks pass | top `signoff --only`, run 34; `signoff --record`, run 30; runs/top_route_eco.rst |
 | top IR drop | at most 2.5% (the top's share of 3%), drawn to 2.4% | 2.26% VDD, 2.24% VSS at 267.4 mW (run 30, redrawn grid) | top `signoff`, run 30 |
 | top DRC | no class beyond a stock block's | 2 markers of M4.AUX.3 on a trunk net's widened drop (run 30); 412,266 markers in 17 stock classes not judged | top `signoff`, run 30 |
 
@@ -136,32 +140,42 @@ models.
 
 ## Open
 
-- The top is not signed off. Run 31, the best top, has had flat timing,
-  structure and LVS (both pass) but no full sign-off; run 30's full sign-off
-  is the last. Left on run 31: `eg*_ready` hold at FF (-49.2 ps: the port
-  delay cells are counted on the tree stage's trunk estimate, which the
-  routed egress trunk exceeds by about 55 ps at the far columns), 2 router
-  markers at VSS strap ends that the route ECO round did not cut, 7 pins over
-  the slew limit with no repair after detailed route, a reset port's shift
-  hold at TT (-9.5 ps), and TT clock slew at 3 top registers in run 30
-  (signoff/pending).
+- The top is not signed off. Run 34, the best top, has had flat timing and
+  `signoff --only structure,slack,clocks,electrical,routing` but no full
+  sign-off; run 30's full sign-off is the last. Left on run 34: `eg*_ready`
+  hold at FF (-21.7 ps at the far columns; three attempts, the cause and the
+  best balance in runs/top_route_eco.rst) and `clk_core` skew 107.2 ps at SS
+  in flat timing, from a late allocator count-gate tree that was not traced
+  (signoff/pending). The route sessions close run 31's other misses: 0 router
+  markers, no slew pin, the reset port's shift hold at TT.
 - The shift mode's `sdc` item reads the same egress port delays against a
-  mean arrival of 488.1 ps where the functional mode reads 0; it is listed as
-  the command's ('tool:'). `make port-delay-check` stands in for it: every
-  egress port on `clk_egress` from the die edge within each mode's limits,
-  passing on run 31 in both modes (1,048 ports), with
-  `make port-delay-check-fault` refusing a shift SDC 1 ns short.
+  mean arrival of 488.1 ps where the functional mode reads 0 (run 30); it is
+  listed as the command's ('tool:'). `make port-delay-check` stands in for
+  it: every egress port on `clk_egress` from the die edge within each mode's
+  limits, passing on run 34 in both modes (1,048 ports), with
+  `make port-delay-check-fault` refusing a shift SDC 1 ns short. A retry of
+  the item on run 34 (`signoff --only sdc`) did not finish in this session.
 - The spine's M5 straps start at the slices' edge with a via stack, and
   where one stands within a track of a slice pin the route ECO stage cuts it
-  back (14 straps in run 31). Moving those straps off the pin tracks in the
-  grid stage would remove the cause; it has not been done.
-- The slice's `clk_egress` tree reads 159.2 ps against the plan's 110 ps
-  (three topologies tried, signoff/pending). The top's egress budget has to
-  carry the difference.
-- The top's ECO for the late kit update is written (`make eco-top`,
-  eco/tdr_top.tcl) but has not run, since the top it starts from is not
-  closed; `make banned-check` fails on the missing top database and
-  `tdr_top_eco` has not been signed off.
+  back (62 strap ends in run 34). Moving those straps off the pin tracks in
+  the grid stage would remove the cause; it has not been done.
+- The slice's `clk_egress` tree reads 137.6 ps against the plan's 110 ps
+  (run 33; three topologies tried, signoff/pending). The top's egress budget
+  has to carry the difference.
+- The top's ECO for the late kit update (run 36, `make eco-top`) stopped in
+  detailed route on a pin with no access point (DRT-1231), so there is no top
+  ECO database: `make banned-check` fails on it and `tdr_top_eco` has not been
+  signed off.
+- The slice rebuilt from the committed files (run 33) did not repeat run 27's
+  layout with the same scripts, and the cause was not traced; it needed the
+  new slew repair stage on the routed extraction.
+- `duplicates` lists the opening of the top's three route sessions (read the
+  database, SDC and SPEF per corner), the hold repair with the `eg*_ready`
+  nets held in route_shift.tcl and route_eco.tcl, the wire removal before an
+  incremental route in flow/tdr_slice/route_repair.tcl and
+  flow/tdr_top/route_clock.tcl, and a `pin_slack` in cts.tcl and
+  route_timing.tcl; they stay until a run can rebuild the stages that read
+  them.
 - The slice's hold repair at global route takes a 15 ps margin, and the
   egress clock 15 ps more uncertainty. That costs about 3,500 hold buffers
   (5,001 in all, 3% more cell area than run 23).
