@@ -123,7 +123,16 @@ structure,slack,clocks,electrical,routing -j 4``): structure passes (6 of
 removed. Slack: SS setup, TT hold and SS hold pass in both modes; FF hold
 misses by 21.7 ps at ``eg0_ready`` into ``u_slice0/eg_ready``, 4 endpoints
 (the far columns) in each mode. The reset port's shift hold at TT, -9.5 ps in
-run 31, passes.
+run 31, passes. Clocks passes every item (3,465 s), the TT clock pin slew
+among them, and fails only on its pending row, which is removed. The routing
+item had not finished when the session ended and has no result here.
+
+Sign-off's shift-mode ``sdc`` item, listed as the command's ('tool:'), was
+tried again on run 34 (``signoff --only sdc``, 2,838 s): 19 of 21 items pass,
+and in shift it reads the same egress port delays against a mean arrival of
+477.4 ps ([-0.4774, 3.523] ns on ``eg*_ready``, [0.4774, 4.477] ns on the
+egress outputs), where the functional mode reads them against 0. The row
+stays; ``make port-delay-check`` passes on run 34 in both modes.
 
 Flat timing on run 34 (``make flat-timing``, both levels extracted):
 
