@@ -124,8 +124,8 @@ removed. Slack: SS setup, TT hold and SS hold pass in both modes; FF hold
 misses by 21.7 ps at ``eg0_ready`` into ``u_slice0/eg_ready``, 4 endpoints
 (the far columns) in each mode. The reset port's shift hold at TT, -9.5 ps in
 run 31, passes. Clocks passes every item (3,465 s), the TT clock pin slew
-among them, and fails only on its pending row, which is removed. The routing
-item had not finished when the session ended and has no result here.
+among them, and fails only on its pending row, which is removed. Routing passes
+every item (4,031 s) and fails only on its pending row, which is removed.
 
 Sign-off's shift-mode ``sdc`` item, listed as the command's ('tool:'), was
 tried again on run 34 (``signoff --only sdc``, 2,838 s): 19 of 21 items pass,

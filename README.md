@@ -34,7 +34,7 @@ The top was built on the first closure's slice in runs 30, 31 and 32
 as run 34, whose routed database now goes through sessions on its own
 extraction at SS, TT and FF: clock pin slew, shift hold, and the functional
 repair, each routing its changes (runs/top_route_eco.rst). Run 34 ends with 0
-router markers; `signoff --only` passes structure, clocks and electrical, and slack
+router markers; `signoff --only` passes structure, routing, clocks and electrical, and slack
 passes everywhere but `eg*_ready` hold into the far columns' slices at FF
 (-21.7 ps at `eg0_ready`, 4 endpoints in each mode), which is the limit of the
 top: the egress trunk is clocked about as late at FF as at SS, since its delay
@@ -82,7 +82,7 @@ and its banned count has no database.
 | slice floorplan rules on the final database | all hold | all hold | `floorplan-check-final` |
 | top routing | no violation | 0 router markers (run 34, after the functional session's route); run 30's sign-off: 16 | runs/top_route_markers.rst |
 | top floorplan rules on the final database | all hold | all hold (run 34) | `top-check-final` |
-| top sign-off in full | SIGNOFF PASS | run 34: `signoff --only` passes structure, clocks and electrical, slack open on `eg*_ready` hold at FF (-21.7 ps); run 30, the last full run: SIGNOFF FAIL, 19 checks pass | top `signoff --only`, run 34; `signoff --record`, run 30; runs/top_route_eco.rst |
+| top sign-off in full | SIGNOFF PASS | run 34: `signoff --only` passes structure, routing, clocks and electrical, slack open on `eg*_ready` hold at FF (-21.7 ps); run 30, the last full run: SIGNOFF FAIL, 19 checks pass | top `signoff --only`, run 34; `signoff --record`, run 30; runs/top_route_eco.rst |
 | top IR drop | at most 2.5% (the top's share of 3%), drawn to 2.4% | 2.26% VDD, 2.24% VSS at 267.4 mW (run 30, redrawn grid) | top `signoff`, run 30 |
 | top DRC | no class beyond a stock block's | 2 markers of M4.AUX.3 on a trunk net's widened drop (run 30); 412,266 markers in 17 stock classes not judged | top `signoff`, run 30 |
 
@@ -148,7 +148,7 @@ models.
   in flat timing, from a late allocator count-gate tree that was not traced
   (signoff/pending). The route sessions close run 31's other misses: 0 router
   markers, no slew pin, the TT clock pin slew, the reset port's shift hold at
-  TT. Sign-off's routing item on run 34 did not finish in this session.
+  TT; sign-off's routing item passes on run 34.
 - The shift mode's `sdc` item reads the same egress port delays against a
   mean arrival of 488.1 ps where the functional mode reads 0 (run 30); it is
   listed as the command's ('tool:'). `make port-delay-check` stands in for
