@@ -13,7 +13,7 @@ OPENROAD := openroad -exit -no_init -threads 4
         floorplan-check floorplan-check-fault top-check top-check-fault scan-check four-state \
         slice-clock-check slice-clock-check-fault \
         four-state-fault model final-slice final-top signoff floorplan-check-final top-check-final scan-check-final scan-check-top-fault flat-timing flat-timing-fault bumps clean \
-        kit kit-fault eco-frozen eco-slice eco-top banned-check banned-check-fault port-delay-check port-delay-check-fault
+        kit kit-fault eco-frozen eco-slice eco-top flat-timing-eco banned-check banned-check-fault port-delay-check port-delay-check-fault
 
 # CI
 # The function checks and the slice flow share nothing but the sources, so CI runs them side by
@@ -192,6 +192,20 @@ flat-timing: final-top
 	  $(FLAT_INPUTS) FLAT_CORNER=$$corner $(STA) scripts/flat_timing.tcl > $(FLAT_OUT)/$$corner.log 2>&1 \
 	    || status=1; \
 	  tail -n 1 $(FLAT_OUT)/$$corner.log; \
+	done; \
+	exit $$status
+
+# The ECO's levels, with the variant's extraction in their SPEF. The kit's Liberty serves, since
+# the variant's differs from it only in the banned cells, and the ECO's netlists hold none.
+flat-timing-eco: eco-top
+	mkdir -p build/flat_timing_eco
+	status=0; \
+	for corner in ss ff; do \
+	  FLAT_SLICE_NETLIST=$(ECO_SLICE_OUT)/8_final.v FLAT_TOP_NETLIST=$(ECO_TOP_OUT)/7_final.v \
+	  FLAT_SLICE_SPEF=$(ECO_SLICE_OUT)/8_final.spef FLAT_TOP_SPEF=$(ECO_TOP_OUT)/7_final.spef \
+	  FLAT_OUT=build/flat_timing_eco FLAT_CORNER=$$corner $(STA) scripts/flat_timing.tcl \
+	    > build/flat_timing_eco/$$corner.log 2>&1 || status=1; \
+	  tail -n 1 build/flat_timing_eco/$$corner.log; \
 	done; \
 	exit $$status
 
@@ -417,7 +431,7 @@ clean:
 # Each level's views are taken from its final database and written to build/views. The final
 # databases are built only when they are missing, so a finished flow is never run again here.
 # SLICE_OUT and TOP_OUT may point at copies of the final files elsewhere.
-.PHONY: views view-files slice-abstract pin-table-fault
+.PHONY: views views-eco view-files slice-abstract pin-table-fault
 
 VIEWS_OUT := build/views
 SLICE_VIEWS := $(VIEWS_OUT)/tdr_slice
@@ -443,6 +457,13 @@ views:
 	ls -l $(SLICE_VIEW_FILES) $(TOP_VIEW_FILES)
 
 view-files: $(SLICE_VIEW_FILES) $(TOP_VIEW_FILES)
+
+# The ECO's views, from the ECO's final files. The top's ECO has written the ECO slice's abstract
+# and Liberty already (eco/tdr_top.mk), so no slice abstract is written here.
+views-eco: eco-top
+	$(MAKE) --no-print-directory view-files SLICE_OUT=build/eco/tdr_slice TOP_OUT=build/eco/tdr_top \
+	  VIEWS_OUT=build/views_eco TOP_SLICE_VIEWS=build/eco/tdr_top/slice
+	ls -l $(subst $(VIEWS_OUT),build/views_eco,$(SLICE_VIEW_FILES) $(TOP_VIEW_FILES))
 
 $(SLICE_FINAL) &:
 	@test $(SLICE_OUT) = build/flow/tdr_slice || { echo "views: $(SLICE_OUT) lacks a final slice view"; exit 1; }

@@ -51,14 +51,23 @@ $(OUT)/start.spef: $(OUT)/extract.sum
 # ECO
 $(OUT)/eco.sum: FORCE $(VIEWS)/tdr_slice.lef $(OUT)/start.spef
 	$(call stamp,$(START)/7_final.odb $(OUT)/start.spef $(VIEWS)/tdr_slice_slow.lib $(VIEWS)/tdr_slice_fast.lib \
-	  $(ECO_DIR)/tdr_top.tcl $(ECO_DIR)/common.tcl $(ECO_DIR)/shift.tcl $(ECO_DIR)/corners.tcl \
+	  $(ECO_DIR)/tdr_top.tcl $(ECO_DIR)/tdr_top_route.tcl $(ECO_DIR)/top_skew.tcl $(ECO_DIR)/common.tcl $(ECO_DIR)/shift.tcl $(ECO_DIR)/corners.tcl \
 	  $(ROOT)/flow/tdr_slice/summary.tcl $(ROOT)/flow/scripts/route_layers.tcl $(ROOT)/flow/scripts/route_markers.tcl \
 	  $(ROOT)/constraints/tdr_top.func.sdc $(ROOT)/constraints/tdr_top.shift.sdc \
 	  $(VARIANT)/banned_cells.txt $(VARIANT)/setRC.tcl $(VARIANT)/rcx_patterns.rules)
 
+# The route session exits with status 3 when the router stops on a pin with no access point,
+# after it has removed that net's wires; it is started again, at most four times in all.
 $(OUT)/7_final.odb: $(OUT)/eco.sum
 	@mkdir -p $(LOGS)
+	rm -f $(OUT)/reports/route_restarts.rpt
 	$(OPENROAD) $(ECO_DIR)/tdr_top.tcl 2>&1 | tee $(LOGS)/eco.log
+	for attempt in 1 2 3 4; do \
+	  status=0; $(OPENROAD) $(ECO_DIR)/tdr_top_route.tcl > $(LOGS)/route_$$attempt.log 2>&1 || status=$$?; \
+	  tail -5 $(LOGS)/route_$$attempt.log; \
+	  if [ $$status -eq 0 ]; then break; fi; \
+	  if [ $$status -ne 3 ] || [ $$attempt -eq 4 ]; then echo "eco: route session $$attempt ended with status $$status"; exit 1; fi; \
+	done
 	export ECO_FINAL=build/eco/tdr_top/7_final ECO_SDC=constraints/tdr_top.shift.sdc ECO_VIEWS=$(VIEWS); \
 	  $(OPENROAD) $(ECO_DIR)/shift.tcl 2>&1 | tee $(LOGS)/shift.log
 	export PICTURE_ODB=$(OUT)/7_final.odb PICTURE_PNG=$(OUT)/7_final.png; $(OPENROAD) $(ROOT)/scripts/layout_picture.tcl

@@ -53,6 +53,11 @@ set rebuilt [rebuild_complex_gates $block $complex_gates]
 global_connect
 buffer_input_ports $block
 report_state eco "banned cells replaced"
+
+# CLK_CORE SPREAD
+# Ahead of the repair, so that hold is repaired on the tree as it will be routed.
+source eco/top_skew.tcl
+repair_core_spread $block $skew_reach $reports/core_spread.rpt
 report_electrical "banned cells replaced"
 
 # REPAIR
@@ -116,54 +121,9 @@ puts $channel "nets routed again [llength [dict get $changes nets]]"
 close $channel
 puts "eco: nets routed again [llength [dict get $changes nets]]"
 
-# DETAILED ROUTE
-# The router runs on eight threads, and the session goes back to four for the rest. Markers it
-# leaves are taken by the route ECO rounds of the top's flow.
-set route_start [clock seconds]
-set_thread_count 8
-detailed_route -output_drc $reports/route_drc.rpt -verbose 1
-set left [route_marked $block $reports/route_drc.rpt $reports/route_eco]
-set_thread_count 4
-puts "eco: detailed route took [expr {[clock seconds] - $route_start}] s, $left router markers left"
-
-# ANTENNAS
-# The kit's technology LEF states no antenna rules, so this reports nothing to repair.
-check_antennas
-
-# FILL
-set fillers {}
-foreach lib [$db getLibs] {
-  foreach master [$lib getMasters] {
-    if {[regexp {^FILLER(xp5)?_ASAP7_75t_} [$master getName]]} {
-      lappend fillers [$master getName]
-    }
-  }
-}
-filler_placement $fillers
-global_connect
-check_placement -verbose
-
-# VIEWS
-# The database and DEF are written ahead of extraction, which drops the router's patches.
-write_db $final.odb
-write_def $final.def
-write_verilog -remove_cells {FILLER* TAPCELL*} $final.v
-file copy -force $sdc_file $final.sdc
-
-# PARASITICS AND TIMING
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $final.spef
-foreach corner {ss ff} {
-  read_spef -corner $corner $final.spef
-}
-report_state final "extracted"
-report_electrical "final"
-foreach corner {ss ff} {
-  report_checks -path_delay max -scenes $corner -group_path_count 5 -fields {slew cap fanout} \
-    -digits 1 > ${final}_setup_$corner.rpt
-  report_checks -path_delay min -scenes $corner -group_path_count 5 -digits 1 \
-    > ${final}_hold_$corner.rpt
-}
-report_check_types -max_slew -max_capacitance -max_fanout -violators > ${final}_electrical.rpt
 puts "eco: banned cells: [llength $slvt_cells] lowest-drive SLVT cells replaced, $rebuilt AOI and OAI gates rebuilt"
+
+# PLACED DATABASE
+# Detailed route and the rest run in eco/tdr_top_route.tcl, which reads this database, so that a
+# route that stops on a pin can be started again without the repair.
+write_db $out/6_placed.odb

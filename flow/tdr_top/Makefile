@@ -158,7 +158,7 @@ ROUTE_ECO_ROUNDS ?= 1
 $(OUT)/route_eco.sum: FORCE $(OUT)/6_route_shift.odb
 	@echo "rounds '$(ROUTE_ECO_ROUNDS)'" > $(OUT)/route_eco_options.txt
 	$(call stamp,$(OUT)/route_eco_options.txt $(OUT)/6_route_shift.odb $(OUT)/route_shift_nets.txt $(OUT)/6_route_clock.spef \
-	  $(OUT)/reports/route_clock_drc.rpt $(FLOW_DIR)/route_eco.tcl $(ROUTE_TIMING) $(ROOT)/flow/scripts/route_markers.tcl \
+	  $(OUT)/reports/route_clock_drc.rpt $(FLOW_DIR)/route_eco.tcl $(ROOT)/eco/top_skew.tcl $(ROUTE_TIMING) $(ROOT)/flow/scripts/route_markers.tcl \
 	  $(SDC_FILE))
 
 $(OUT)/6_route.odb: $(OUT)/route_eco.sum

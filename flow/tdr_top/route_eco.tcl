@@ -37,6 +37,13 @@ global_route -start_incremental
 set record [layout_record $block]
 set_dont_use $route_dont_use
 
+# CLK_CORE SPREAD
+# The top's own register spread set run 34's skew (eco/top_skew.tcl gives the figures). The
+# groups at its ends are brought in ahead of the hold repair, so that hold is repaired on the tree
+# as it will be routed.
+source eco/top_skew.tcl
+repair_core_spread $block $skew_reach $reports/route_core_spread.rpt
+
 # EGRESS READY HOLD
 # See route_timing.tcl. Counted in this mode, where SS setup bounds the cells; the shift session
 # left these paths alone.
