@@ -48,7 +48,8 @@ if {$failed} {
   }
   set channel [open $reports/route_restarts.rpt a]
   foreach {- pin} $pins {
-    set name [string map {\\ {}} $pin]
+    # The router prints the database's name, whose brackets carry backslashes.
+    set name $pin
     set iterm [$block findITerm $name]
     if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
       close $channel
