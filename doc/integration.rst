@@ -300,17 +300,17 @@ These hold for the first closure as it stands:
   (run 35). Its ``clk_egress`` tree reaches the egress registers in 137.6 ps
   at SS against the 110 ps of the clock plan, and the top's egress budget
   must carry the difference.
-* The top is not signed off. Run 34, on slice run 33, passes flat timing at
-  SS and FF inside the die, with 559.9 ps of ``clk_core`` insertion and
-  107.2 ps of skew at SS against 100; ``eg*_ready`` hold into the far
+* The top is not signed off. Run 37, on slice run 33, passes flat timing at
+  SS and FF inside the die, with 554.4 ps of ``clk_core`` insertion and
+  86.2 ps of skew at SS (limits 595 and 100); ``eg*_ready`` hold into the far
   columns' slices misses by 21.7 ps at FF, and the route ends with no router
   marker. Run 30's full sign-off read IR at 2.26% on VDD and 2.24% on VSS and
   passed LVS. The run record *Repair on the routed, extracted levels* gives
   the figures.
 * The top's ECO for the late kit update (run 36) stopped in detailed route on
   a pin with no access point, and has no database.
-* The top views listed above have been built only from the top of run 19,
-  which still has ``clk_egress`` at the spine's west end.
+* The views listed above were built by ``make views`` from slice run 33 and
+  top run 37, the first closure.
 
 Slice pin order
 ---------------

@@ -58,16 +58,35 @@ $(OUT)/eco.sum: FORCE $(VIEWS)/tdr_slice.lef $(OUT)/start.spef
 
 # The route session exits with status 3 when the router stops on a pin with no access point,
 # after it has removed that net's wires; it is started again, at most four times in all.
-$(OUT)/7_final.odb: $(OUT)/eco.sum
-	@mkdir -p $(LOGS)
-	rm -f $(OUT)/reports/route_restarts.rpt
-	$(OPENROAD) $(ECO_DIR)/tdr_top.tcl 2>&1 | tee $(LOGS)/eco.log
+# $(1) is the database to route, $(2) the final files' stem, $(3) the logs' prefix.
+define route_sessions
+	rm -f $(OUT)/reports/route_restarts_$(notdir $(2)).rpt
 	for attempt in 1 2 3 4; do \
-	  status=0; $(OPENROAD) $(ECO_DIR)/tdr_top_route.tcl > $(LOGS)/route_$$attempt.log 2>&1 || status=$$?; \
-	  tail -5 $(LOGS)/route_$$attempt.log; \
+	  status=0; export ECO_PLACED=$(1) ECO_FINAL=$(2); \
+	  $(OPENROAD) $(ECO_DIR)/tdr_top_route.tcl > $(LOGS)/$(3)_$$attempt.log 2>&1 || status=$$?; \
+	  tail -5 $(LOGS)/$(3)_$$attempt.log; \
 	  if [ $$status -eq 0 ]; then break; fi; \
 	  if [ $$status -ne 3 ] || [ $$attempt -eq 4 ]; then echo "eco: route session $$attempt ended with status $$status"; exit 1; fi; \
 	done
+endef
+
+# First pass: the banned cells replaced and the repair on the start's extraction, then the route.
+$(OUT)/7_first.odb: $(OUT)/eco.sum
+	@mkdir -p $(LOGS)
+	$(OPENROAD) $(ECO_DIR)/tdr_top.tcl 2>&1 | tee $(LOGS)/eco.log
+	$(call route_sessions,build/eco/tdr_top/6_placed.odb,build/eco/tdr_top/7_first,route)
+
+# Second pass: the repair on the first pass's own extraction, then the route of its changes.
+$(OUT)/repair.sum: FORCE $(OUT)/7_first.odb
+	$(call stamp,$(OUT)/7_first.odb $(OUT)/7_first.spef $(ECO_DIR)/tdr_top_repair.tcl $(ECO_DIR)/tdr_top_route.tcl \
+	  $(ECO_DIR)/common.tcl $(ECO_DIR)/shift.tcl $(ECO_DIR)/corners.tcl $(ROOT)/flow/tdr_slice/summary.tcl \
+	  $(ROOT)/flow/scripts/route_layers.tcl $(ROOT)/flow/scripts/route_markers.tcl \
+	  $(ROOT)/constraints/tdr_top.func.sdc $(ROOT)/constraints/tdr_top.shift.sdc $(VIEWS)/tdr_slice_slow.lib \
+	  $(VIEWS)/tdr_slice_fast.lib $(VARIANT)/setRC.tcl $(VARIANT)/rcx_patterns.rules)
+
+$(OUT)/7_final.odb: $(OUT)/repair.sum
+	$(OPENROAD) $(ECO_DIR)/tdr_top_repair.tcl 2>&1 | tee $(LOGS)/repair.log
+	$(call route_sessions,build/eco/tdr_top/7_repaired.odb,build/eco/tdr_top/7_final,repair_route)
 	export ECO_FINAL=build/eco/tdr_top/7_final ECO_SDC=constraints/tdr_top.shift.sdc ECO_VIEWS=$(VIEWS); \
 	  $(OPENROAD) $(ECO_DIR)/shift.tcl 2>&1 | tee $(LOGS)/shift.log
 	export PICTURE_ODB=$(OUT)/7_final.odb PICTURE_PNG=$(OUT)/7_final.png; $(OPENROAD) $(ROOT)/scripts/layout_picture.tcl

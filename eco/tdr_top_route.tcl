@@ -1,9 +1,12 @@
 # TOP ECO, ROUTE
-# Reads the placed database that eco/tdr_top.tcl writes after the repair, routes, fills, writes
-# the final views and times them. The router threads are pinned at eight.
+# Reads the placed database that eco/tdr_top.tcl writes after the repair (or, the second time,
+# the one that eco/tdr_top_repair.tcl writes), routes, fills, writes the final views and times
+# them. The router threads are pinned at eight.
 set out build/eco/tdr_top
 set reports $out/reports
-set final $out/7_final
+# ECO_FINAL names the final files without their suffix: 7_first after the first route, 7_final
+# after the route of the repair's changes.
+set final [expr {[info exists ::env(ECO_FINAL)] ? $::env(ECO_FINAL) : "$out/7_first"}]
 set views $out/slice
 set sdc_file constraints/tdr_top.func.sdc
 set top_layer M7
@@ -17,7 +20,9 @@ foreach {corner view} {ss slow ff fast} {
 source flow/tdr_slice/summary.tcl
 source eco/common.tcl
 source flow/scripts/route_markers.tcl
-read_db $out/6_placed.odb
+# ECO_PLACED names the database to route: the ECO's placed database, or the repair's.
+set placed [expr {[info exists ::env(ECO_PLACED)] ? $::env(ECO_PLACED) : "$out/6_placed.odb"}]
+read_db $placed
 set db [ord::get_db]
 set block [ord::get_db_block]
 set ::clock_tree_built 1
@@ -34,9 +39,9 @@ source flow/scripts/route_layers.tcl
 # with status 3, and make starts this script once more; any other error stops the ECO.
 set route_start [clock seconds]
 set_thread_count 8
-set route_log $reports/route_session.log
+set route_log $reports/route_session_[file tail $final].log
 utl::teeFileBegin $route_log
-set failed [catch {detailed_route -output_drc $reports/route_drc.rpt -verbose 1} message]
+set failed [catch {detailed_route -output_drc $reports/route_drc_[file tail $final].rpt -verbose 1} message]
 utl::teeFileEnd
 if {$failed} {
   set channel [open $route_log]
@@ -46,7 +51,7 @@ if {$failed} {
   if {[llength $pins] == 0} {
     error "eco: detailed route stopped: $message"
   }
-  set channel [open $reports/route_restarts.rpt a]
+  set channel [open $reports/route_restarts_[file tail $final].rpt a]
   foreach {- pin} $pins {
     # The router prints the database's name, whose brackets carry backslashes.
     set name $pin
@@ -63,10 +68,10 @@ if {$failed} {
     puts "eco: DRT-1231 at $name: wires of [$net getName] removed, route starts again"
   }
   close $channel
-  write_db $out/6_placed.odb
+  write_db $placed
   exit 3
 }
-set left [route_marked $block $reports/route_drc.rpt $reports/route_eco]
+set left [route_marked $block $reports/route_drc_[file tail $final].rpt $reports/route_eco_[file tail $final]]
 set_thread_count 4
 puts "eco: detailed route took [expr {[clock seconds] - $route_start}] s, $left router markers left"
 # ANTENNAS

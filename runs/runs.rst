@@ -379,3 +379,13 @@ is built. Area is standard cells plus macros.
      - route stopped
      -
      - `Repair on the routed, extracted levels <top_route_eco.rst>`_
+   * - 37
+     - top
+     - run 34's functional route session again with the clk_core spread repair (one delay buffer removed, eight clock cells to LVT), final; flat timing, top, port delay and scan checks
+     - +5.8 extracted at SS; flat +33.3
+     - 0.0
+     - -21.7 at FF (eg*_ready, 4 endpoints); flat +6.0 at FF
+     - 0
+     - 0 router markers after the functional session's route
+     - 30,539 top cells plus 8 slices; clk_core 554.4 ps insertion, 86.2 ps skew (flat, SS)
+     - `Repair on the routed, extracted levels <top_route_eco.rst>`_

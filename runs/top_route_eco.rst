@@ -1,4 +1,4 @@
-Repair on the routed, extracted levels (runs 32 to 34)
+Repair on the routed, extracted levels (runs 32 to 38)
 =====================================================
 
 Run 31 (`Top route on the first closure's slice <top_route_markers.rst>`_) left
@@ -178,5 +178,66 @@ slew violation; 118 cells added, 81 swapped, 2,067 resized, 509 moved and
 took SS setup to -0.8 ps at the start. The detailed route stopped with
 DRT-1231: ``u_alloc.gen_count[50].value[4]$_DFF_P_/SE`` has no access point.
 No ECO database was written, so the top's banned count and its ECO sign-off
-have not run. The kit notes name the remedy that the next run takes: destroy
-the wires of the nets at the pins that the router names and route again.
+have not run.
+
+Run 37: the top's register spread brought in
+---------------------------------------------
+
+Traced on run 34's final top with the slice views at SS (``report_checks
+-format full_clock_expanded`` to the registers at each end, and the latest
+clock arrival at each of the 5,277 top register clock pins): the skew was the
+top's own spread, since the slices' registers (487.1 to 547.2 ps) lay inside
+the top's (452.6 to 559.9 ps), and each end of it was one allocator count
+gate's group of twelve registers. ``gen_count[96]`` (452.6 to 454.5 ps) hangs
+on leaf buffer ``clkbuf_leaf_10`` of the register tree, behind three of the
+tree builder's delay buffers. ``gen_count[35]`` (557.7 to 559.9 ps) sits
+behind six: ``delaybuf_32`` with a fanout of four, a chain of four more, a
+leaf buffer, and ``delaybuf_25`` alone between that leaf and its gate. The
+token index gate's group came next at the early end (462.4 to 463.6 ps),
+``gen_count[8]`` and ``gen_count[28]`` at the late end (up to 554.4 ps).
+
+The functional route session (``route_eco.tcl``) now brings each count gate's
+group that reaches beyond 45 ps of the top registers' mean arrival at SS
+back in, ahead of its hold repair (``eco/top_skew.tcl``): a late group loses
+the delay buffer that drives its gate alone, and an early group's gate and the
+buffers below it go from SLVT to LVT, which keeps their footprints and wires.
+On run 34's shift session database: ``delaybuf_25_clk_core`` removed; the
+gates and the three buffers of ``gen_count[96]`` and of the token index gate
+to LVT (eight cells). The session's estimate, with the changed net not yet
+routed, put the top's registers at 468.1 to 554.4 ps (``route_core_spread.rpt``).
+The rest of the session ran as in run 34: 17 ``eg*_ready`` delay cells, FF
+hold -22.6 ps left at ``eg4_ready``, the changes routed in 1,330 s to 0
+router markers. Final stage: SS setup +5.8 ps, SS hold +19.2 ps, FF hold
+-21.7 ps (TNS -71.2 ps), as in run 34.
+
+Two makes ran this session at once for its first minute (``make final-top``
+and the ``make eco-top`` that depends on it, started one after the other);
+the first stopped reading a SPEF that the second was writing, and the second,
+whose own SPEF and log were complete, built the run.
+
+Flat timing on run 37 (``make flat-timing``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - func setup / hold WNS (ps)
+     - shift setup / hold WNS (ps)
+     - clk_core insertion / skew (ps)
+   * - SS
+     - +33.3 / +14.6
+     - +8,933.8 / +29.6
+     - 554.4 / 86.2 (limits 595 / 100)
+   * - FF
+     - +456.5 / +6.0
+     - +9,367.2 / +11.6
+     - 436.1 / 116.8
+
+At SS the top's registers now arrive at 468.2 to 554.4 ps and the slices' at
+487.1 to 547.3 ps, so ``clk_core`` meets both limits. The figures inside the
+die are those of run 34. Skew at FF is reported, not judged, since the
+specification's limits hold at SS.
+
+``make top-check-final``: every rule holds, SLVT 11.4% of 30,539 top cells.
+``make port-delay-check``: 1,048 egress ports pass in both modes.
+``make scan-check-final``: every chain shifts, 5,277 top scan flops (69 s).

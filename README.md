@@ -70,18 +70,18 @@ and its banned count has no database.
 | slice IR drop | at most 0.5% | 0.37% VDD, 0.41% VSS at 31.2 mW (run 33) | slice `signoff` |
 | clk_core insertion inside the slice | at most 240 ps, 40 ps spread | 188.7 to 222.4 ps at SS, spread 33.7 ps (run 33, extracted) | `make slice-clock-check` |
 | clk_egress insertion inside the slice | at most 110 ps | 137.6 ps at SS (run 33); 159.2 ps in run 27 | `make slice-clock-check`, runs/slice_clock_tree.rst |
-| clk_core insertion, top port to every register | at most 595 ps | 559.9 ps at SS (run 34, flat timing of both extracted levels); run 31: 537.8 ps | `make flat-timing`, runs/top_route_markers.rst |
-| clk_core skew across slices and top | at most 100 ps | 107.2 ps at SS (run 34, flat timing; latest register behind an allocator count gate); run 31: 85.6 ps | `make flat-timing` |
-| setup and hold inside the die, flat | no violation | run 34: SS setup +33.3 ps, hold +14.6 ps; FF hold +6.0 ps, shift +11.6 ps | `make flat-timing`, runs/top_route_markers.rst |
+| clk_core insertion, top port to every register | at most 595 ps | 554.4 ps at SS (run 37, flat timing of both extracted levels); run 34: 559.9 ps | `make flat-timing`, runs/top_route_eco.rst |
+| clk_core skew across slices and top | at most 100 ps | 86.2 ps at SS (run 37, flat timing, after the spread repair of the allocator's count gate groups); run 34: 107.2 ps | `make flat-timing`, runs/top_route_eco.rst |
+| setup and hold inside the die, flat | no violation | run 37: SS setup +33.3 ps, hold +14.6 ps; FF hold +6.0 ps, shift +11.6 ps | `make flat-timing`, runs/top_route_eco.rst |
 | egress ports at the top | 450 ps at the die edge | SS setup passes (run 34, sign-off --only slack); `eg*_ready` hold at FF -21.7 ps at 4 far-column endpoints (run 34); run 31: -49.2 ps | top `signoff`, run 30; runs/top_route_markers.rst |
 | slice utilization | 53% at RTL freeze | 53.3% at the floorplan, 57.6% routed | runs/rtl_freeze.rst, slice `signoff` |
 | channels between slices | at most 12 um | 11.96 um | `make top-check` |
-| SLVT share | at most 25% of cells | 2.5% of 40,609 slice cells (run 33), 11.5% of 30,540 top cells (run 34) | final stage summary, `top-check-final` |
-| scan shift through every chain | all chains shift | slice: 4 of 4 chains; top with eight slices: all chains, 5,277 top scan flops (run 34) | `scan-check-final` |
+| SLVT share | at most 25% of cells | 2.5% of 40,609 slice cells (run 33), 11.4% of 30,539 top cells (run 37) | final stage summary, `top-check-final` |
+| scan shift through every chain | all chains shift | slice: 4 of 4 chains; top with eight slices: all chains, 5,277 top scan flops (run 37) | `scan-check-final` |
 | four-state run of tdr_top after reset | no control output unknown | PASS, 264 of 264 flits | `make four-state` |
 | slice floorplan rules on the final database | all hold | all hold | `floorplan-check-final` |
-| top routing | no violation | 0 router markers (run 34, after the functional session's route); run 30's sign-off: 16 | runs/top_route_markers.rst |
-| top floorplan rules on the final database | all hold | all hold (run 34) | `top-check-final` |
+| top routing | no violation | 0 router markers (run 37, after the functional session's route); run 30's sign-off: 16 | runs/top_route_eco.rst |
+| top floorplan rules on the final database | all hold | all hold (run 37) | `top-check-final` |
 | top sign-off in full | SIGNOFF PASS | run 34: `signoff --only` passes structure, routing, clocks and electrical, slack open on `eg*_ready` hold at FF (-21.7 ps); run 30, the last full run: SIGNOFF FAIL, 19 checks pass | top `signoff --only`, run 34; `signoff --record`, run 30; runs/top_route_eco.rst |
 | top IR drop | at most 2.5% (the top's share of 3%), drawn to 2.4% | 2.26% VDD, 2.24% VSS at 267.4 mW (run 30, redrawn grid) | top `signoff`, run 30 |
 | top DRC | no class beyond a stock block's | 2 markers of M4.AUX.3 on a trunk net's widened drop (run 30); 412,266 markers in 17 stock classes not judged | top `signoff`, run 30 |
