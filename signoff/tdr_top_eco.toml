@@ -36,12 +36,18 @@ lib = ["build/kit/asap7/lib/NLDM/asap7sc7p5t_*_LVT_SS_nldm_*",
        "build/kit/asap7/lib/NLDM/asap7sc7p5t_*_RVT_SS_nldm_*"]
 rcx = "build/kit/asap7/rcx_patterns.rules"
 
+# The logic checks read the first synthesis with the typical corner's cells, and it holds
+# lowest-drive SLVT cells (AND2x2_ASAP7_75t_SL and 23 more types), which the variant has no
+# view of. The kit's TT views of the banned cells are added here alone, in libraries of their
+# own that make eco-slice writes. The ECO's database holds none of those cells, which make
+# banned-check counts.
 [[corner]]
 name = "TT"
 role = "typical"
 lib = ["build/kit/asap7/lib/NLDM/asap7sc7p5t_*_LVT_TT_nldm_*",
        "build/kit/asap7/lib/NLDM/asap7sc7p5t_*_SLVT_TT_nldm_*",
        "build/kit/asap7/lib/NLDM/asap7sc7p5t_*_RVT_TT_nldm_*"]
+extra_lib = ["build/eco/reference/*_TT_nldm_*_banned.lib"]
 rcx = "build/kit/asap7/rcx_patterns.rules"
 
 [[corner]]
