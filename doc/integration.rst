@@ -307,8 +307,12 @@ These hold for the first closure as it stands:
   marker. Run 30's full sign-off read IR at 2.26% on VDD and 2.24% on VSS and
   passed LVS. The run record *Repair on the routed, extracted levels* gives
   the figures.
-* The top's ECO for the late kit update (run 36) stopped in detailed route on
-  a pin with no access point, and has no database.
+* The top's ECO for the late kit update (run 38, on top run 37) holds no
+  banned instance, routes to no router marker and passes flat timing at SS
+  (575.3 ps of ``clk_core`` insertion, 90.0 ps of skew), but misses
+  ``eg*_ready`` hold at FF by 40.0 ps and has no full sign-off.
+* Top run 37's sign-off reads 2 M6 spacing markers between trunk nets and
+  two clock gate output nets that its spread repair routed again.
 * The views listed above were built by ``make views`` from slice run 33 and
   top run 37, the first closure.
 

@@ -389,3 +389,13 @@ is built. Area is standard cells plus macros.
      - 0 router markers after the functional session's route
      - 30,539 top cells plus 8 slices; clk_core 554.4 ps insertion, 86.2 ps skew (flat, SS)
      - `Repair on the routed, extracted levels <top_route_eco.rst>`_
+   * - 38
+     - top
+     - ECO for the late kit update on run 37: 2,124 banned instances replaced, routed (one restart after DRT-1231), then repaired on its own extraction and routed again; banned count, flat timing, sign-off --only
+     - +5.1 extracted at SS (variant); flat +5.3
+     - 0.0
+     - -40.0 at FF (eg*_ready); flat +14.5 at SS
+     - not reported (incremental global route)
+     - 0 router markers after each route
+     - clk_core 575.3 ps insertion, 90.0 ps skew (flat, SS)
+     - `Repair on the routed, extracted levels <top_route_eco.rst>`_

@@ -241,3 +241,86 @@ specification's limits hold at SS.
 ``make top-check-final``: every rule holds, SLVT 11.4% of 30,539 top cells.
 ``make port-delay-check``: 1,048 egress ports pass in both modes.
 ``make scan-check-final``: every chain shifts, 5,277 top scan flops (69 s).
+
+Full sign-off of run 37 (``signoff run signoff/tdr_top.toml -j 6 --record``,
+commit d45b8b7, 8,836 s): SIGNOFF FAIL, 24 checks pass (lock, size,
+structure, design, equiv 6/6, rtl, bench 16/16, coverage, gatesim 24/24,
+crossings 5/5, placement, mutants, parasitics, electrical 13/13, corners,
+grid, power, exceptions, clocks, constrained, ir, macros, lvs, goals). Slack
+is open only on the ``eg*_ready`` FF hold (-21.7 ps, 4 of 13,525 endpoints
+in each mode), and ``sdc`` only on its 'tool:' row (shift, against 477.3 ps).
+Failed:
+
+* routing, 2 Metal Spacing markers on M6, each between a trunk net with the
+  trunk's wide rule and a net that the spread repair's route changed:
+  ``clk_core_h_0_out`` and ``u_alloc.token_clk`` at (275.736, 162.080) um,
+  ``clk_egress_repeater_1_out`` and ``clknet_0_u_alloc.gen_count[96].count_clk``
+  at (243.760, 159.040) um. The router reported no marker there. The two gate
+  output nets were routed again because their gates changed master (a swap in
+  Vt, which keeps the footprint). Run 34 passed routing.
+* drc, on its pending row alone: nothing fails under ``tdr_top:drc`` (run
+  30's two M4.AUX.3 markers are gone), so the row is removed; 407,549 markers
+  in the 17 rules that stock blocks break too are not judged.
+* levels: no run of the slice's own was found under build/signoff on this
+  machine, where the slice's sign-off had written its report elsewhere. The
+  power check then counted no slice power (18.6 mW), so power, IR and levels
+  were run again with the slice's reports where the configuration looks for
+  them (below). The figures that this run recorded in runs/signoff.csv were
+  not kept, since its power left out the slices.
+
+Run 38: the top's ECO on run 37
+-------------------------------
+
+``make eco-top`` on run 37 with the ECO slice of run 35, then the second
+pass (``make -f eco/tdr_top.mk final``, run here with the first pass's
+database kept by ``-o``, since its route script had changed only in the
+names that the second pass gives it).
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - result
+   * - start, variant extraction (banned cells untimed)
+     - SS setup -0.9 ps (TNS -2.6 ps), FF hold -39.5 ps; 7 slew pins
+   * - banned cells
+     - 2,108 lowest-drive SLVT cells replaced, 16 AOI or OAI gates of five
+       or more inputs rebuilt; ``clk_core`` at the top's registers 484.2 to
+       574.8 ps, spread 90.6 ps, so the spread repair changed nothing
+       (``gen_count[28]`` the latest, with no delay buffer of its own)
+   * - first repair (start's extraction)
+     - SS setup +0.1 ps, FF hold -39.5 ps, no slew pin; 118 cells added, 83
+       swapped, 2,067 resized, 509 moved; 9,327 nets routed again
+   * - first route
+     - the first session stopped with DRT-1231 on
+       ``u_alloc.gen_count[50].value[4]$_DFF_P_/SE`` in its second
+       optimization iteration (as in run 36); it removed the wires of that
+       pin's net (``net18918``) and the second session routed to 0 router
+       markers in 2,300 s
+   * - first pass extracted
+     - SS setup -29.5 ps (TNS -124.4 ps) from ``u_alloc.decode_onehot[8]``
+       (SDFHx1, 186.7 ps of output slew at a fanout of 9) through the
+       allocator decode into ``gen_queue[7]``'s fill count; SS hold
+       +16.2 ps; FF hold -40.0 ps; 8 slew pins (up to 341.6 ps against 320)
+   * - second repair (first pass's extraction)
+     - SS setup +5.1 ps, no slew pin; 3 cells added, 64 swapped, 4
+       resized, 17 nets routed again
+   * - second route and final
+     - 0 router markers (1,978 s); SS setup +5.1 ps, SS hold +29.3 ps, FF
+       hold -40.0 ps (TNS -145.8 ps) on ``eg*_ready``, no slew, capacitance
+       or fanout violation; shift: SS hold +37.9 ps, FF hold -40.0 ps on the
+       same ports
+
+The first pass's repair timed the 9,327 nets that it routes again without
+wire, which is why the routed ECO read 29.5 ps worse than the repair; the
+second pass repairs on the ECO's own extraction, where only its 17 changed
+nets lack wire.
+
+``make banned-check``: no banned instance in the slice ECO (311,647) or the
+top ECO (1,937,146 instances counted).
+
+Flat timing of the ECO levels (``make flat-timing-eco``, slice run 35 and
+top run 38, both with the variant's extraction), at SS: func setup
++5.3 ps, hold +14.5 ps; shift setup +8,916.4 ps, hold +31.5 ps;
+``clk_core`` insertion 575.3 ps and skew 90.0 ps (limits 595 and 100), the
+top's registers at 485.3 to 575.3 ps and the slices' at 509.8 to 573.8 ps.

@@ -9,7 +9,7 @@ streams. It is built in ASAP7 for 850 MHz at SS (0.63 V, 100 C) as one hard
 partition, `tdr_slice`, placed eight times, and the top, `tdr_top`, which holds
 the allocator and the crossbar in a spine between two rows of slices.
 
-![Top run 34: two rows of four slices around the spine, with the port margins at the die edges](runs/top_final.png)
+![Top run 37: two rows of four slices around the spine, with the port margins at the die edges](runs/top_final.png)
 
 The design is not signed off at the top. The slice is: its first closure,
 built again from the committed files on a new machine (run 33, with a slew
@@ -30,23 +30,34 @@ on the spine side and the egress logic on the outer edge
 (runs/slice_clock_tree.rst, signoff/pending).
 
 The top was built on the first closure's slice in runs 30, 31 and 32
-(runs/top_route_markers.rst, runs/top_route_eco.rst) and again on slice run 33
-as run 34, whose routed database now goes through sessions on its own
-extraction at SS, TT and FF: clock pin slew, shift hold, and the functional
-repair, each routing its changes (runs/top_route_eco.rst). Run 34 ends with 0
-router markers; `signoff --only` passes structure, routing, clocks and electrical, and slack
-passes everywhere but `eg*_ready` hold into the far columns' slices at FF
-(-21.7 ps at `eg0_ready`, 4 endpoints in each mode), which is the limit of the
-top: the egress trunk is clocked about as late at FF as at SS, since its delay
-is mostly wire, while a delay cell on the port net costs 2.6 times at SS what
-it gives at FF. Flat timing of both extracted levels passes setup and hold at
-SS and FF; `clk_core` insertion is 559.9 ps against 595 and skew 107.2 ps
-against 100, the latest register sitting behind one of the allocator's count
-clock gates. Run 30 is the last full `signoff run signoff/tdr_top.toml
---record` (SIGNOFF FAIL, 19 checks pass; IR 2.26% on VDD and 2.24% on VSS at
-267.4 mW, LVS passes). The top's ECO (run 36) stopped in detailed route with a
-pin that had no access point (DRT-1231), so the top's ECO is not signed off
-and its banned count has no database.
+(runs/top_route_markers.rst, runs/top_route_eco.rst), on slice run 33 as run
+34, and again from run 34's shift session as run 37, whose functional route
+session also brings the allocator's count gate groups at the ends of the
+top's clock spread back in (runs/top_route_eco.rst). The routed database goes
+through sessions on its own extraction at SS, TT and FF: clock pin slew,
+shift hold, and the functional repair, each routing its changes. Flat timing
+of both extracted levels on run 37 passes setup and hold at SS and FF, with
+`clk_core` insertion 554.4 ps against 595 and skew 86.2 ps against 100 (run
+34: 559.9 and 107.2 ps). The full `signoff run signoff/tdr_top.toml --record`
+on run 37 ends SIGNOFF FAIL with 24 checks passing, LVS among them: slack is
+open only on `eg*_ready` hold into the far columns' slices at FF (-21.7 ps,
+4 endpoints in each mode), which is the limit of the top (the egress trunk is
+clocked about as late at FF as at SS, since its delay is mostly wire, while a
+delay cell on the port net costs 2.6 times at SS what it gives at FF), and
+`sdc` on its 'tool:' row; routing fails on 2 M6 spacing markers between trunk
+nets and two gate output nets that the spread repair routed again; DRC has
+no marker beyond the stock blocks' classes; levels failed because the
+slice's report was not where the configuration looks, so power, IR and levels
+were run again (see the targets).
+
+The late kit update applied to run 37 by ECO (run 38, `make eco-top`)
+replaces 2,124 banned instances, routes to 0 router markers (the router's
+DRT-1231 stop on one pin is handled by a restart with that net unrouted), and
+repairs a second time on its own extraction: SS setup +5.1 ps, no slew pin,
+no banned instance at either level (`make banned-check`), and flat timing
+passes at SS with `clk_core` insertion 575.3 ps and skew 90.0 ps. Its hold
+at FF misses on the same `eg*_ready` ports by 40.0 ps, so the top's ECO is
+not signed off either.
 
 ## Targets and results
 
@@ -64,6 +75,7 @@ and its banned count has no database.
 | top cells | about 18,000 (ceiling 36,000) | 21,980 plus 8 slices | top synthesis, runs/top_trial_placement.rst |
 | slice sign-off in full | SIGNOFF PASS | SIGNOFF PASS, 29 checks (run 33; run 27 before it) | slice `signoff --record`, runs/slice_rebuild.rst |
 | slice ECO for the late kit update | SIGNOFF PASS, no banned instance | SIGNOFF PASS, 30 checks (run 35 on run 33), 0 banned instances in 311,647, setup +7.0 ps, hold +11.7 ps, 31.4 mW; run 29 on run 27 passed 29 | `make eco-slice`, `make banned-check`, `signoff run signoff/tdr_slice_eco.toml` |
+| top ECO for the late kit update | SIGNOFF PASS, no banned instance | run 38 on run 37: 0 banned instances in 1,937,146; SS setup +5.1 ps, FF hold -40.0 ps on `eg*_ready`, no slew pin, 0 router markers; flat timing at SS: setup +5.3 ps, hold +14.5 ps, `clk_core` insertion 575.3 ps and skew 90.0 ps; full sign-off not run (see Open) | `make eco-top`, `make banned-check`, `make flat-timing-eco`, runs/top_route_eco.rst |
 | slice setup, extracted, SS | no violation | +9.9 ps (run 33, sign-off) | slice `signoff` |
 | slice hold, extracted, SS and FF | no violation | +5.1 ps at FF (run 33, sign-off) | slice `signoff` |
 | slice routing and DRC | no violation | 0 router violations, DRC and LVS pass (run 33) | slice `signoff` |
@@ -73,7 +85,7 @@ and its banned count has no database.
 | clk_core insertion, top port to every register | at most 595 ps | 554.4 ps at SS (run 37, flat timing of both extracted levels); run 34: 559.9 ps | `make flat-timing`, runs/top_route_eco.rst |
 | clk_core skew across slices and top | at most 100 ps | 86.2 ps at SS (run 37, flat timing, after the spread repair of the allocator's count gate groups); run 34: 107.2 ps | `make flat-timing`, runs/top_route_eco.rst |
 | setup and hold inside the die, flat | no violation | run 37: SS setup +33.3 ps, hold +14.6 ps; FF hold +6.0 ps, shift +11.6 ps | `make flat-timing`, runs/top_route_eco.rst |
-| egress ports at the top | 450 ps at the die edge | SS setup passes (run 34, sign-off --only slack); `eg*_ready` hold at FF -21.7 ps at 4 far-column endpoints (run 34); run 31: -49.2 ps | top `signoff`, run 30; runs/top_route_markers.rst |
+| egress ports at the top | 450 ps at the die edge | SS setup passes (run 37, sign-off); `eg*_ready` hold at FF -21.7 ps at 4 far-column endpoints (run 37, as in run 34); run 31: -49.2 ps | top `signoff`, run 37; runs/top_route_eco.rst |
 | slice utilization | 53% at RTL freeze | 53.3% at the floorplan, 57.6% routed | runs/rtl_freeze.rst, slice `signoff` |
 | channels between slices | at most 12 um | 11.96 um | `make top-check` |
 | SLVT share | at most 25% of cells | 2.5% of 40,609 slice cells (run 33), 11.4% of 30,539 top cells (run 37) | final stage summary, `top-check-final` |
@@ -82,9 +94,9 @@ and its banned count has no database.
 | slice floorplan rules on the final database | all hold | all hold | `floorplan-check-final` |
 | top routing | no violation | 0 router markers (run 37, after the functional session's route); run 30's sign-off: 16 | runs/top_route_eco.rst |
 | top floorplan rules on the final database | all hold | all hold (run 37) | `top-check-final` |
-| top sign-off in full | SIGNOFF PASS | run 34: `signoff --only` passes structure, routing, clocks and electrical, slack open on `eg*_ready` hold at FF (-21.7 ps); run 30, the last full run: SIGNOFF FAIL, 19 checks pass | top `signoff --only`, run 34; `signoff --record`, run 30; runs/top_route_eco.rst |
+| top sign-off in full | SIGNOFF PASS | run 37: SIGNOFF FAIL, 24 checks pass; slack open on `eg*_ready` hold at FF (-21.7 ps), sdc on its 'tool:' row; routing fails on 2 M6 spacing markers, levels on the slice report's place (run again, below), drc only on its pending row, now removed | top `signoff --record`, run 37; runs/top_route_eco.rst |
 | top IR drop | at most 2.5% (the top's share of 3%), drawn to 2.4% | 2.26% VDD, 2.24% VSS at 267.4 mW (run 30, redrawn grid) | top `signoff`, run 30 |
-| top DRC | no class beyond a stock block's | 2 markers of M4.AUX.3 on a trunk net's widened drop (run 30); 412,266 markers in 17 stock classes not judged | top `signoff`, run 30 |
+| top DRC | no class beyond a stock block's | no marker outside the 17 classes that stock blocks break too (run 37, 489 of 2,442 windows; 407,549 markers in those classes not judged); run 30: 2 markers of M4.AUX.3 | top `signoff`, run 37 |
 
 ## Using it
 
@@ -117,6 +129,12 @@ in run 23 on 4 and 12 threads, most of it in detailed route.
 `make eco-slice` builds the slice's late kit update on the final slice
 (`make kit` first builds the variant platform into build/), and
 `make banned-check` counts banned instances in both levels' ECO databases.
+`make eco-top` builds the top's ECO on the final top and ECO slice, and
+`make flat-timing-eco` times both ECO levels flat. `make views` writes the
+hand-off views of the first closure into build/views (GDS, LEF, Liberty per
+corner, netlist, SPEF, SDC by mode, the slice's pin table); it ran on slice
+run 33 and top run 37. `make views-eco` does the same for the ECO into
+build/views_eco and has not yet run.
 
 Tools the project needs, all on the machine: `signoff` (the sign-off command,
 whose verdict is the project's sign-off), OpenROAD and OpenROAD-flow-scripts in
@@ -140,15 +158,27 @@ models.
 
 ## Open
 
-- The top is not signed off. Run 34, the best top, has had flat timing and
-  `signoff --only structure,slack,clocks,electrical,routing` but no full
-  sign-off; run 30's full sign-off is the last. Left on run 34: `eg*_ready`
+- The top is not signed off. Run 37's full sign-off fails on `eg*_ready`
   hold at FF (-21.7 ps at the far columns; three attempts, the cause and the
-  best balance in runs/top_route_eco.rst) and `clk_core` skew 107.2 ps at SS
-  in flat timing, from a late allocator count-gate tree that was not traced
-  (signoff/pending). The route sessions close run 31's other misses: 0 router
-  markers, no slew pin, the TT clock pin slew, the reset port's shift hold at
-  TT; sign-off's routing item passes on run 34.
+  best balance in runs/top_route_eco.rst) and on 2 M6 spacing markers that
+  the router did not report, between trunk nets and the output nets of two
+  clock gates whose Vt the spread repair swapped (signoff/pending); a route
+  round on those two nets, or a spread repair that leaves a swapped gate's
+  nets alone, is the next step. Its levels check found no slice report where
+  the configuration looks, on this machine; power, IR and levels were run
+  again with the slice's reports there (`signoff --only`, runs/top_route_eco.rst).
+- The top's ECO (run 38) holds no banned instance and passes flat timing,
+  but misses `eg*_ready` hold at FF by 40.0 ps for the same cause, and its
+  full `signoff run signoff/tdr_top_eco.toml` has not run; `--only` with
+  size, frozen, structure, slack, electrical, clocks, levels, power and IR
+  was started on it (runs/top_route_eco.rst gives what finished). The ECO's
+  first route stops on one pin with DRT-1231 in its second optimization
+  iteration, in runs 36 and 38 alike, although pin access finds an access
+  point for every pin; the route session restarts with that net unrouted,
+  and why the router loses the access point was not traced.
+- The route script of the top's ECO changed after run 38's first pass only in
+  the names of its input and output, so that pass was kept (`make -o`); the
+  next `make eco-top` routes it again from the start.
 - The shift mode's `sdc` item reads the same egress port delays against a
   mean arrival of 488.1 ps where the functional mode reads 0 (run 30); it is
   listed as the command's ('tool:'). `make port-delay-check` stands in for
@@ -163,10 +193,6 @@ models.
 - The slice's `clk_egress` tree reads 137.6 ps against the plan's 110 ps
   (run 33; three topologies tried, signoff/pending). The top's egress budget
   has to carry the difference.
-- The top's ECO for the late kit update (run 36, `make eco-top`) stopped in
-  detailed route on a pin with no access point (DRT-1231), so there is no top
-  ECO database: `make banned-check` fails on it and `tdr_top_eco` has not been
-  signed off.
 - The slice rebuilt from the committed files (run 33) did not repeat run 27's
   layout with the same scripts, and the cause was not traced; it needed the
   new slew repair stage on the routed extraction.
@@ -175,12 +201,13 @@ models.
   nets held in route_shift.tcl and route_eco.tcl, the wire removal before an
   incremental route in flow/tdr_slice/route_repair.tcl and
   flow/tdr_top/route_clock.tcl, and a `pin_slack` in cts.tcl and
-  route_timing.tcl; they stay until a run can rebuild the stages that read
-  them.
+  route_timing.tcl, and the openings of the top ECO's three sessions
+  (eco/tdr_top.tcl, tdr_top_repair.tcl, tdr_top_route.tcl); they stay until a
+  run can rebuild the stages that read them.
 - The slice's hold repair at global route takes a 15 ps margin, and the
   egress clock 15 ps more uncertainty. That costs about 3,500 hold buffers
   (5,001 in all, 3% more cell area than run 23).
-- `make signoff` has not run end to end.
+- `make signoff` has not run end to end, so release 1.0 is not tagged.
 - Five mutants survive without a killing test because they change only an
   order or a time that the interface leaves free (top 32, slice 5, 18, 101
   and 102, runs/top_mutants.rst and runs/slice_mutants.rst); the rest of the
