@@ -265,8 +265,14 @@ Failed:
   machine, where the slice's sign-off had written its report elsewhere. The
   power check then counted no slice power (18.6 mW), so power, IR and levels
   were run again with the slice's reports where the configuration looks for
-  them (below). The figures that this run recorded in runs/signoff.csv were
-  not kept, since its power left out the slices.
+  them. The figures that this run recorded in runs/signoff.csv were not
+  kept, since its power left out the slices.
+
+``signoff run signoff/tdr_top.toml -j 4 --only power,ir,levels`` on run 37,
+with slice run 33's and run 35's reports under build/signoff: power passes at
+268.3 mW, each slice counting with the 31.21 mW of its own run; IR passes at
+2.28% on VDD (15.9 mV at ``u_xbar.gen_source[0].flit[28]``) and 2.22% on
+VSS, against 2.5%; levels passes.
 
 Run 38: the top's ECO on run 37
 -------------------------------

@@ -47,8 +47,9 @@ delay cell on the port net costs 2.6 times at SS what it gives at FF), and
 `sdc` on its 'tool:' row; routing fails on 2 M6 spacing markers between trunk
 nets and two gate output nets that the spread repair routed again; DRC has
 no marker beyond the stock blocks' classes; levels failed because the
-slice's report was not where the configuration looks, so power, IR and levels
-were run again (see the targets).
+slice's report was not where the configuration looks; run again with it
+there, power, IR and levels pass (268.3 mW, IR 2.28% on VDD and 2.22% on
+VSS).
 
 The late kit update applied to run 37 by ECO (run 38, `make eco-top`)
 replaces 2,124 banned instances, routes to 0 router markers (the router's
@@ -94,8 +95,8 @@ not signed off either.
 | slice floorplan rules on the final database | all hold | all hold | `floorplan-check-final` |
 | top routing | no violation | 0 router markers (run 37, after the functional session's route); run 30's sign-off: 16 | runs/top_route_eco.rst |
 | top floorplan rules on the final database | all hold | all hold (run 37) | `top-check-final` |
-| top sign-off in full | SIGNOFF PASS | run 37: SIGNOFF FAIL, 24 checks pass; slack open on `eg*_ready` hold at FF (-21.7 ps), sdc on its 'tool:' row; routing fails on 2 M6 spacing markers, levels on the slice report's place (run again, below), drc only on its pending row, now removed | top `signoff --record`, run 37; runs/top_route_eco.rst |
-| top IR drop | at most 2.5% (the top's share of 3%), drawn to 2.4% | 2.26% VDD, 2.24% VSS at 267.4 mW (run 30, redrawn grid) | top `signoff`, run 30 |
+| top sign-off in full | SIGNOFF PASS | run 37: SIGNOFF FAIL, 24 checks pass; slack open on `eg*_ready` hold at FF (-21.7 ps), sdc on its 'tool:' row; routing fails on 2 M6 spacing markers, levels on the slice report's place (run again with power and IR: all three pass), drc only on its pending row, now removed | top `signoff --record`, run 37; runs/top_route_eco.rst |
+| top IR drop | at most 2.5% (the top's share of 3%), drawn to 2.4% | 2.28% VDD, 2.22% VSS at 268.3 mW with each slice at its own run's 31.21 mW (run 37, `signoff --only power,ir,levels`); run 30: 2.26% and 2.24% at 267.4 mW | top `signoff --only`, run 37 |
 | top DRC | no class beyond a stock block's | no marker outside the 17 classes that stock blocks break too (run 37, 489 of 2,442 windows; 407,549 markers in those classes not judged); run 30: 2 markers of M4.AUX.3 | top `signoff`, run 37 |
 
 ## Using it
@@ -165,8 +166,8 @@ models.
   clock gates whose Vt the spread repair swapped (signoff/pending); a route
   round on those two nets, or a spread repair that leaves a swapped gate's
   nets alone, is the next step. Its levels check found no slice report where
-  the configuration looks, on this machine; power, IR and levels were run
-  again with the slice's reports there (`signoff --only`, runs/top_route_eco.rst).
+  the configuration looks, on this machine; power, IR and levels, run
+  again with the slice's reports there (`signoff --only`), pass.
 - The top's ECO (run 38) holds no banned instance and passes flat timing,
   but misses `eg*_ready` hold at FF by 40.0 ps for the same cause, and its
   full `signoff run signoff/tdr_top_eco.toml` has not run; `--only` with
