@@ -330,3 +330,13 @@ top run 38, both with the variant's extraction), at SS: func setup
 +5.3 ps, hold +14.5 ps; shift setup +8,916.4 ps, hold +31.5 ps;
 ``clk_core`` insertion 575.3 ps and skew 90.0 ps (limits 595 and 100), the
 top's registers at 485.3 to 575.3 ps and the slices' at 509.8 to 573.8 ps.
+
+``signoff run signoff/tdr_top_eco.toml -j 8 --only
+size,frozen,structure,slack,electrical,clocks,levels,power,ir`` on run 38
+(commit 389c38f, 3,758 s): size, frozen (5 of 5), structure, power
+(270.8 mW, each ECO slice at its own run's power), electrical (13 of 13),
+clocks (7 of 7), levels and IR pass: 2.37% on VDD and 2.31% on VSS against
+2.5% (run 37: 2.28% and 2.22%). Slack fails on ``eg*_ready`` hold at FF,
+-40.0 ps, 7 of 13,525 endpoints in func and 8 in shift; SS setup passes
+(+5.1 ps). The full sign-off of the ECO (DRC, LVS, routing, the logic
+checks) has not run. Picture: runs/top_eco.png.

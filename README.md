@@ -76,7 +76,7 @@ not signed off either.
 | top cells | about 18,000 (ceiling 36,000) | 21,980 plus 8 slices | top synthesis, runs/top_trial_placement.rst |
 | slice sign-off in full | SIGNOFF PASS | SIGNOFF PASS, 29 checks (run 33; run 27 before it) | slice `signoff --record`, runs/slice_rebuild.rst |
 | slice ECO for the late kit update | SIGNOFF PASS, no banned instance | SIGNOFF PASS, 30 checks (run 35 on run 33), 0 banned instances in 311,647, setup +7.0 ps, hold +11.7 ps, 31.4 mW; run 29 on run 27 passed 29 | `make eco-slice`, `make banned-check`, `signoff run signoff/tdr_slice_eco.toml` |
-| top ECO for the late kit update | SIGNOFF PASS, no banned instance | run 38 on run 37: 0 banned instances in 1,937,146; SS setup +5.1 ps, FF hold -40.0 ps on `eg*_ready`, no slew pin, 0 router markers; flat timing at SS: setup +5.3 ps, hold +14.5 ps, `clk_core` insertion 575.3 ps and skew 90.0 ps; full sign-off not run (see Open) | `make eco-top`, `make banned-check`, `make flat-timing-eco`, runs/top_route_eco.rst |
+| top ECO for the late kit update | SIGNOFF PASS, no banned instance | run 38 on run 37: 0 banned instances in 1,937,146; SS setup +5.1 ps, FF hold -40.0 ps on `eg*_ready`, no slew pin, 0 router markers; flat timing at SS: setup +5.3 ps, hold +14.5 ps, `clk_core` insertion 575.3 ps and skew 90.0 ps; `signoff --only`: size, frozen, structure, power (270.8 mW), electrical, clocks, levels and IR (2.37% VDD, 2.31% VSS) pass, slack fails on that hold; full sign-off not run | `make eco-top`, `make banned-check`, `make flat-timing-eco`, runs/top_route_eco.rst |
 | slice setup, extracted, SS | no violation | +9.9 ps (run 33, sign-off) | slice `signoff` |
 | slice hold, extracted, SS and FF | no violation | +5.1 ps at FF (run 33, sign-off) | slice `signoff` |
 | slice routing and DRC | no violation | 0 router violations, DRC and LVS pass (run 33) | slice `signoff` |
@@ -170,9 +170,9 @@ models.
   again with the slice's reports there (`signoff --only`), pass.
 - The top's ECO (run 38) holds no banned instance and passes flat timing,
   but misses `eg*_ready` hold at FF by 40.0 ps for the same cause, and its
-  full `signoff run signoff/tdr_top_eco.toml` has not run; `--only` with
-  size, frozen, structure, slack, electrical, clocks, levels, power and IR
-  was started on it (runs/top_route_eco.rst gives what finished). The ECO's
+  full `signoff run signoff/tdr_top_eco.toml` has not run; with `--only`,
+  size, frozen, structure, power, electrical, clocks, levels and IR pass
+  (IR 2.37% and 2.31%), and slack fails on that hold alone. The ECO's
   first route stops on one pin with DRT-1231 in its second optimization
   iteration, in runs 36 and 38 alike, although pin access finds an access
   point for every pin; the route session restarts with that net unrouted,
