@@ -11,7 +11,7 @@ OPENROAD := openroad -exit -no_init -threads 4
 .PHONY: check model-tests designs bench bench-slice bench-top mutants coverage latency-fault cq-last-proof place-slice \
         place-top synth-top early early-slice early-top \
         floorplan-check floorplan-check-fault top-check top-check-fault scan-check four-state \
-        slice-clock-check slice-clock-check-fault \
+        slice-clock-check slice-clock-check-fault route-check-fault \
         four-state-fault model final-slice final-top signoff floorplan-check-final top-check-final scan-check-final scan-check-top-fault flat-timing flat-timing-fault bumps clean \
         kit kit-fault eco-frozen eco-slice eco-top flat-timing-eco banned-check banned-check-fault port-delay-check port-delay-check-fault
 
@@ -279,6 +279,15 @@ slice-clock-check-fault: final-slice
 	fi
 	grep "^FAIL  clk_egress insertion" build/slice_clock_check/fault.log
 
+# ROUTE CHECK
+# The fresh check of the top's route session must count a marker between two nets' wires 5 nm
+# apart on the final slice.
+route-check-fault: final-slice
+	mkdir -p build/route_check_fault
+	SLICE_ODB=$(SLICE_OUT)/8_final.odb $(OPENROAD) tests/route_check_fault.tcl > build/route_check_fault/fault.log 2>&1 \
+	  || { grep "^FAIL\|^Error" build/route_check_fault/fault.log; exit 1; }
+	grep "^pass" build/route_check_fault/fault.log
+
 # BUMPS
 # The top's IR check feeds each rail at bumps on a 50 um grid. The points are taken from the
 # top's power grid and committed, and the sign-off run writes them again first.
@@ -409,20 +418,67 @@ four-state-fault:
 	fi
 
 # SIGN-OFF
-# Both levels from their RTL to GDS, the sign-off command on each, slice first, and the
-# project's own scripts on the final databases. It takes hours, so it runs outside CI. Every
-# part runs, and the target fails at the end if any part failed.
-SIGNOFF_SCRIPTS := four-state scan-check-final floorplan-check-final slice-clock-check top-check-final flat-timing
+# Every level from its RTL to GDS, the ECOs included, the sign-off command at each of the four
+# configurations, the hand-off views and the project's own scripts on the final databases. It
+# takes hours, so it runs outside CI. Under make -j a part starts as soon as the databases it reads
+# exist, so the slice's sign-off runs beside the top's flow. Each part leaves its exit status in
+# build/signoff/status, every part runs, and the target fails at the end if any part failed or
+# never ran.
+SIGNOFF_STATUS := build/signoff/status
+SIGNOFF_SCRIPTS := four-state scan-check-final floorplan-check-final slice-clock-check top-check-final \
+                   port-delay-check flat-timing banned-check flat-timing-eco
+SIGNOFF_PARTS := signoff-slice signoff-top signoff-slice-eco signoff-top-eco signoff-views signoff-views-eco \
+                 $(addprefix signoff-script-,$(SIGNOFF_SCRIPTS))
 
-signoff: final-top bumps
-	$(MAKE) --no-print-directory views
+.PHONY: $(SIGNOFF_PARTS)
+
+define signoff_part
+	@mkdir -p $(SIGNOFF_STATUS)
+	status=0; $(2) || status=$$?; echo $$status > $(SIGNOFF_STATUS)/$(1); echo "signoff: $(1) exit $$status"
+endef
+
+signoff:
+	rm -rf $(SIGNOFF_STATUS)
+	$(MAKE) --no-print-directory --keep-going $(SIGNOFF_PARTS) || true
 	status=0; \
-	signoff run signoff/tdr_slice.toml || status=1; \
-	signoff run signoff/tdr_top.toml || status=1; \
-	for target in $(SIGNOFF_SCRIPTS); do \
-	  $(MAKE) --no-print-directory $$target || status=1; \
+	for part in $(SIGNOFF_PARTS); do \
+	  if [ ! -f $(SIGNOFF_STATUS)/$$part ]; then echo "FAIL  $$part did not run"; status=1; \
+	  elif [ "$$(cat $(SIGNOFF_STATUS)/$$part)" != 0 ]; then echo "FAIL  $$part exit $$(cat $(SIGNOFF_STATUS)/$$part)"; status=1; \
+	  else echo "pass  $$part"; fi; \
 	done; \
 	exit $$status
+
+# The top's levels and power checks read the slice's report, so each top waits for its slice.
+# The parts run their targets with the flows marked as made, so that no two makes check the same
+# stage at once.
+PART_MAKE := $(MAKE) --no-print-directory -o kit -o final-slice -o final-top -o eco-slice -o eco-top
+
+# The top's levels and power checks read the slice's report, so each top waits for its slice.
+signoff-slice: final-slice build/views/tdr_slice/tdr_slice_pins.inc
+	$(call signoff_part,$@,signoff run signoff/tdr_slice.toml)
+
+signoff-top: final-top bumps signoff-slice
+	$(call signoff_part,$@,signoff run signoff/tdr_top.toml)
+
+signoff-slice-eco: eco-slice
+	$(call signoff_part,$@,signoff run signoff/tdr_slice_eco.toml)
+
+signoff-top-eco: eco-top signoff-slice-eco
+	$(call signoff_part,$@,signoff run signoff/tdr_top_eco.toml)
+
+signoff-views: final-top
+	$(call signoff_part,$@,$(PART_MAKE) views)
+
+signoff-views-eco: eco-top
+	$(call signoff_part,$@,$(PART_MAKE) views-eco)
+
+signoff-script-four-state:
+signoff-script-floorplan-check-final signoff-script-slice-clock-check: final-slice
+signoff-script-scan-check-final signoff-script-top-check-final signoff-script-port-delay-check \
+signoff-script-flat-timing: final-top
+signoff-script-banned-check signoff-script-flat-timing-eco: eco-top
+$(addprefix signoff-script-,$(SIGNOFF_SCRIPTS)):
+	$(call signoff_part,$@,$(PART_MAKE) $(patsubst signoff-script-%,%,$@))
 
 clean:
 	rm -rf build/flow build/signoff

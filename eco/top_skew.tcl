@@ -3,7 +3,7 @@
 # arrived at 487.1 to 547.2 ps, inside the top's 452.6 to 559.9 ps, so the skew is the top's own
 # spread, and each end of it is one allocator count gate's group of twelve registers:
 # gen_count[96] at 452.6 to 454.5 ps, whose gate hangs on a leaf buffer with no delay buffer of
-# its own, and gen_count[35] at 557.7 to 559.9 ps, behind five of the tree builder's delay
+# its own, and gen_count[35] at 557.7 to 559.9 ps, behind six of the tree builder's delay
 # buffers, the last of them driving its gate alone. The register tree stage balanced its
 # branches on global-route parasitics, and the route moved these two groups apart.
 #
@@ -77,53 +77,73 @@ proc core_spread {} {
   return [list $mean [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] $groups $below]
 }
 
-proc repair_core_spread {block reach report} {
+# Early groups are swapped first and late groups lose their buffers after BETWEEN is evaluated, so
+# that the swaps can be made ahead of the incremental global route, which would give the nets of a
+# swapped cell new guides and the router would route them again. Returns the nets of the changed
+# clock cells, for the check after the route.
+proc repair_core_spread {block reach report {between {}}} {
   set db [ord::get_db]
   lassign [core_spread] mean lowest highest groups below
   set channel [open $report w]
   puts $channel [format "top registers at SS before: %.1f to %.1f ps, mean %.1f ps, spread %.1f ps" \
                    $lowest $highest $mean [expr {$highest - $lowest}]]
   puts [format "eco: clk_core at the top's registers %.1f to %.1f ps, mean %.1f ps" $lowest $highest $mean]
+  set changed {}
   dict for {name values} $groups {
-    set gate [$block findInst $name]
     set early [tcl::mathfunc::min {*}$values]
     set late [tcl::mathfunc::max {*}$values]
-    if {$late > $mean + $reach} {
-      set buffer [clock_driver $gate CLK]
-      set net [[$gate findITerm CLK] getNet]
-      if {![string match delaybuf_* [$buffer getName]] || [llength [$net getITerms]] != 2} {
-        puts $channel [format "%s late (%.1f ps): no delay buffer of its own" $name $late]
+    if {$late > $mean + $reach || $early >= $mean - $reach} {
+      continue
+    }
+    set swapped {}
+    set cells [list $name]
+    if {[dict exists $below $name]} {
+      lappend cells {*}[dict keys [dict get $below $name]]
+    }
+    foreach cell $cells {
+      set inst [$block findInst $cell]
+      set master [[$inst getMaster] getName]
+      if {![regsub {_ASAP7_75t_SL$} $master {_ASAP7_75t_L} lvt] || [$db findMaster $lvt] eq "NULL"} {
         continue
       }
-      set removed [$buffer getName]
-      set feed [[$buffer findITerm A] getNet]
-      set clock_pin [$gate findITerm CLK]
-      $clock_pin disconnect
-      odb::dbInst_destroy $buffer
-      odb::dbNet_destroy $net
-      $clock_pin connect $feed
-      puts $channel [format "%s late (%.1f to %.1f ps): delay buffer %s removed" $name $early $late $removed]
-    } elseif {$early < $mean - $reach} {
-      set swapped {}
-      set cells [list $name]
-      if {[dict exists $below $name]} {
-        lappend cells {*}[dict keys [dict get $below $name]]
-      }
-      foreach cell $cells {
-        set inst [$block findInst $cell]
-        set master [[$inst getMaster] getName]
-        if {![regsub {_ASAP7_75t_SL$} $master {_ASAP7_75t_L} lvt] || [$db findMaster $lvt] eq "NULL"} {
-          continue
+      $inst swapMaster [$db findMaster $lvt]
+      lappend swapped "$cell $master to $lvt"
+      foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] in {SIGNAL CLOCK}} {
+          dict set changed [[$iterm getNet] getName] 1
         }
-        $inst swapMaster [$db findMaster $lvt]
-        lappend swapped "$cell $master to $lvt"
       }
-      puts $channel [format "%s early (%.1f to %.1f ps): %s" $name $early $late [join $swapped {; }]]
     }
+    puts $channel [format "%s early (%.1f to %.1f ps): %s" $name $early $late [join $swapped {; }]]
+  }
+  uplevel #0 $between
+  dict for {name values} $groups {
+    set early [tcl::mathfunc::min {*}$values]
+    set late [tcl::mathfunc::max {*}$values]
+    if {$late <= $mean + $reach} {
+      continue
+    }
+    set gate [$block findInst $name]
+    set buffer [clock_driver $gate CLK]
+    set net [[$gate findITerm CLK] getNet]
+    if {![string match delaybuf_* [$buffer getName]] || [llength [$net getITerms]] != 2} {
+      puts $channel [format "%s late (%.1f ps): no delay buffer of its own" $name $late]
+      continue
+    }
+    set removed [$buffer getName]
+    set feed [[$buffer findITerm A] getNet]
+    set clock_pin [$gate findITerm CLK]
+    $clock_pin disconnect
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $net
+    $clock_pin connect $feed
+    dict set changed [$feed getName] 1
+    puts $channel [format "%s late (%.1f to %.1f ps): delay buffer %s removed" $name $early $late $removed]
   }
   lassign [core_spread] mean lowest highest
   puts $channel [format "top registers at SS after: %.1f to %.1f ps, mean %.1f ps, spread %.1f ps\
                    (the changed nets without parasitics)" $lowest $highest $mean [expr {$highest - $lowest}]]
   close $channel
   puts [format "eco: clk_core at the top's registers after the spread repair %.1f to %.1f ps" $lowest $highest]
+  return [lmap name [dict keys $changed] {$block findNet $name}]
 }

@@ -119,3 +119,117 @@ proc route_marked {block first_report prefix {rounds 3} {mend ""}} {
   close $channel
   return [llength $markers]
 }
+
+# FRESH CHECK
+# The router's checker run afresh, fixed wires included, beside nets that a session changed. In run
+# 37 two clock nets whose gates had changed Vt were routed again beside the wide clock trunk, the
+# router reported no marker, and sign-off's check found an M6 spacing marker between each and the
+# trunk. A check of the whole top does not fit in memory (30 GB on the slice alone), so the checker
+# runs over each group of overlapping net boxes, 5 um beyond their pins. A check over a box also
+# reports markers of a single net where the box or the checker's tiles cut its wires, and markers
+# between two nets within a few nanometres of a tile edge (the tiles are seven or fourteen global
+# route cells), so only markers between one of the given nets and another shape, 0.05 um or more
+# from any edge of seven cells, count.
+proc net_box {net margin} {
+  set boxes {}
+  foreach iterm [$net getITerms] {
+    lappend boxes [$iterm getBBox]
+  }
+  foreach bterm [$net getBTerms] {
+    lappend boxes [$bterm getBBox]
+  }
+  if {[llength $boxes] == 0} {
+    return {}
+  }
+  set x0 [tcl::mathfunc::min {*}[lmap box $boxes {$box xMin}]]
+  set y0 [tcl::mathfunc::min {*}[lmap box $boxes {$box yMin}]]
+  set x1 [tcl::mathfunc::max {*}[lmap box $boxes {$box xMax}]]
+  set y1 [tcl::mathfunc::max {*}[lmap box $boxes {$box yMax}]]
+  return [list [expr {$x0 - $margin}] [expr {$y0 - $margin}] [expr {$x1 + $margin}] [expr {$y1 + $margin}]]
+}
+
+proc merged_boxes {boxes} {
+  set merged 1
+  while {$merged} {
+    set merged 0
+    set result {}
+    foreach box $boxes {
+      lassign $box x0 y0 x1 y1
+      set joined 0
+      for {set index 0} {$index < [llength $result]} {incr index} {
+        lassign [lindex $result $index] a0 b0 a1 b1
+        if {$x0 <= $a1 && $a0 <= $x1 && $y0 <= $b1 && $b0 <= $y1} {
+          lset result $index [list [expr {min($x0, $a0)}] [expr {min($y0, $b0)}] [expr {max($x1, $a1)}] [expr {max($y1, $b1)}]]
+          set joined 1
+          set merged 1
+          break
+        }
+      }
+      if {!$joined} {
+        lappend result $box
+      }
+    }
+    set boxes $result
+  }
+  return $boxes
+}
+
+# Checks the boxes around NETS and writes the markers that count to REPORT, in the router's form.
+proc check_nets {block nets report} {
+  set margin [expr {5 * [$block getDbUnitsPerMicron]}]
+  set names {}
+  set boxes {}
+  foreach net $nets {
+    dict set names [string map {\\ {}} "net:[$net getName]"] 1
+    set box [net_box $net $margin]
+    if {$box ne {}} {
+      lappend boxes $box
+    }
+  }
+  set boxes [merged_boxes $boxes]
+  set grid [[$block getGCellGrid] getGridX]
+  set tile [expr {7 * ([lindex $grid 1] - [lindex $grid 0])}]
+  set origin [lindex $grid 0]
+  set band [expr {round(0.05 * [$block getDbUnitsPerMicron])}]
+  set channel [open $report w]
+  set markers {}
+  set other 0
+  foreach box $boxes {
+    drt::check_drc -box $box -output_file $report.part
+    foreach marker [router_markers $report.part] {
+      set sources [lsort -unique [dict get $marker sources]]
+      set named [llength [lmap source $sources {if {![dict exists $names [string map {\\ {}} $source]]} continue; set source}]]
+      set near_tile 0
+      foreach value [dict get $marker box] {
+        set offset [expr {(round($value * [$block getDbUnitsPerMicron]) - $origin) % $tile}]
+        if {$offset <= $band || $tile - $offset <= $band} {
+          set near_tile 1
+        }
+      }
+      if {$named == 0 || [llength $sources] < 2 || $near_tile} {
+        incr other
+        continue
+      }
+      lappend markers $marker
+      puts $channel "violation type: [dict get $marker type]"
+      puts $channel "\tsrcs: [join [dict get $marker sources] { }]"
+      puts $channel "\tbbox = ([join [lrange [dict get $marker box] 0 1] {, }]) - ([join [lrange [dict get $marker box] 2 3] {, }]) on Layer [dict get $marker layer]"
+    }
+  }
+  close $channel
+  file delete $report.part
+  puts "route_eco: fresh check of [llength $nets] nets in [llength $boxes] boxes: [llength $markers] markers\
+        between them and other shapes, $other others left out"
+  return $markers
+}
+
+# Checks NETS, routes again the nets that each counted marker names, and checks again, for up to
+# ROUNDS rounds. Returns the number of markers that the last check counted.
+proc route_checked {block nets prefix {rounds 2} {mend ""}} {
+  set markers [check_nets $block $nets ${prefix}_check_0.rpt]
+  for {set round 1} {$round <= $rounds && [llength $markers] > 0} {incr round} {
+    route_marked $block ${prefix}_check_[expr {$round - 1}].rpt ${prefix}_round_$round 1 $mend
+    set markers [check_nets $block $nets ${prefix}_check_$round.rpt]
+  }
+  return [llength $markers]
+}

@@ -33,16 +33,16 @@ report_corners "func, routed"
 report_electrical "func, routed"
 report_checks -path_delay min -group_path_count 5 -format end > $reports/route_func_hold_before.rpt
 
-global_route -start_incremental
 set record [layout_record $block]
 set_dont_use $route_dont_use
 
 # CLK_CORE SPREAD
 # The top's own register spread set run 34's skew (eco/top_skew.tcl gives the figures). The
 # groups at its ends are brought in ahead of the hold repair, so that hold is repaired on the tree
-# as it will be routed.
+# as it will be routed. The Vt swaps come before the incremental global route starts, so that the
+# swapped cells' nets keep their guides and wires (run 37 routed them again, beside the trunk).
 source eco/top_skew.tcl
-repair_core_spread $block $skew_reach $reports/route_core_spread.rpt
+set spread_nets [repair_core_spread $block $skew_reach $reports/route_core_spread.rpt {global_route -start_incremental}]
 
 # EGRESS READY HOLD
 # See route_timing.tcl. Counted in this mode, where SS setup bounds the cells; the shift session
@@ -309,5 +309,11 @@ if {[info exists ::env(ROUTE_ECO_ROUNDS)] && $::env(ROUTE_ECO_ROUNDS) ne ""} {
 }
 set left [route_marked $block $reports/route_eco_changes_drc.rpt $reports/route_eco $rounds mend_causes]
 puts "route_eco: $left router markers left"
+
+# CHECK BESIDE THE SPREAD REPAIR
+# See route_markers.tcl. Run 37's two sign-off markers lay between the trunk and the nets of the
+# spread repair's cells.
+set checked [route_checked $block $spread_nets $reports/route_spread 2 mend_causes]
+puts "route_eco: $checked markers beside the spread repair's nets"
 
 write_db $out/6_route.odb
