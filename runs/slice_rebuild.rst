@@ -81,3 +81,28 @@ checks pass (antenna, rebuilt, levels and faults not applicable); setup slack
 database (311,647 instances) and fails on the top's, which does not exist yet;
 ``make banned-check-fault`` sees it refuse run 33's final slice (13 banned
 instances).
+
+Runs 39 and 40: the same build on a third machine
+--------------------------------------------------
+
+The build folder was lost with the machine once more, so the slice was built
+again from a clean folder at commit bad86c1 (``make final-slice``, then ``make
+eco-slice``), with the same thread counts. Both repeated their runs exactly:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - stage
+     - result
+     - as in
+   * - 39
+     - final, extracted
+     - SS setup +9.9 ps, SS hold +29.6 ps, FF hold +5.1 ps; 261 clock
+       buffers, 5,077 hold buffers
+     - run 33
+   * - 40
+     - ECO final, variant extraction
+     - SS setup +11.3 ps, FF hold +11.7 ps, no slew, capacitance or fanout
+       violation; the frozen list written again unchanged (one instance)
+     - run 35

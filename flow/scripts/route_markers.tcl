@@ -124,12 +124,13 @@ proc route_marked {block first_report prefix {rounds 3} {mend ""}} {
 # The router's checker run afresh, fixed wires included, beside nets that a session changed. In run
 # 37 two clock nets whose gates had changed Vt were routed again beside the wide clock trunk, the
 # router reported no marker, and sign-off's check found an M6 spacing marker between each and the
-# trunk. A check of the whole top does not fit in memory (30 GB on the slice alone), so the checker
-# runs over each group of overlapping net boxes, 5 um beyond their pins. A check over a box also
-# reports markers of a single net where the box or the checker's tiles cut its wires, and markers
-# between two nets within a few nanometres of a tile edge (the tiles are seven or fourteen global
-# route cells), so only markers between one of the given nets and another shape, 0.05 um or more
-# from any edge of seven cells, count.
+# trunk. The checker's memory grows with the area it checks (more than 30 GB for the whole slice,
+# more than 20 GB for 190 by 70 um of the top, 7 GB for 40 by 40 um of the top), so it runs over
+# each group of overlapping net boxes, 5 um beyond their pins, in pieces of at most 40 by 40 um.
+# A check over a box also reports markers of a single net where the box or the checker's tiles
+# cut its wires, and markers between two nets within a few nanometres of a tile edge (the tiles
+# are seven or fourteen global route cells), so only markers between one of the given nets and
+# another shape, 0.05 um or more from any edge of seven cells, count.
 proc net_box {net margin} {
   set boxes {}
   foreach iterm [$net getITerms] {
@@ -186,7 +187,17 @@ proc check_nets {block nets report} {
       lappend boxes $box
     }
   }
-  set boxes [merged_boxes $boxes]
+  set pieces {}
+  set side [expr {40 * [$block getDbUnitsPerMicron]}]
+  foreach box [merged_boxes $boxes] {
+    lassign $box x0 y0 x1 y1
+    for {set x $x0} {$x < $x1} {incr x $side} {
+      for {set y $y0} {$y < $y1} {incr y $side} {
+        lappend pieces [list $x $y [expr {min($x + $side, $x1)}] [expr {min($y + $side, $y1)}]]
+      }
+    }
+  }
+  set boxes $pieces
   set grid [[$block getGCellGrid] getGridX]
   set tile [expr {7 * ([lindex $grid 1] - [lindex $grid 0])}]
   set origin [lindex $grid 0]
