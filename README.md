@@ -119,13 +119,21 @@ scan chain of the placed slice, and `make coverage` runs the coverage check.
 `make latency-fault` shows the bench refusing an RTL copy whose first grant
 comes a cycle late (runs/first_grant_latency.rst), and `make cq-last-proof`
 runs the formal check of one surviving mutant (runs/top_mutants.rst).
-`make signoff` builds both levels to GDS, writes the top's bump points
-(`make bumps`), runs `signoff` on the slice and then the top, and runs the
-project's own scripts on the final databases: the four-state run, the scan
-shift through every chain of both levels (`scan-check-final`), the floorplan
-rules (`floorplan-check-final`, `top-check-final`) and flat timing across the
-hierarchy with the clock insertion and skew (`flat-timing`). It takes hours and
-has not yet completed. The slice took 36 minutes from synthesis to GDS
+`make route-check-fault` shows the top route session's fresh router check
+counting a marker between two wires 5 nm apart on the final slice.
+`make signoff` builds both levels and both ECOs to GDS, writes the top's bump
+points (`make bumps`), runs `signoff` at the four configurations (slice, top,
+slice ECO, top ECO, each top after its slice, whose report it reads), builds
+the hand-off views of both closures, and runs the project's own scripts on the
+final databases: the four-state run, the scan shift through every chain of
+both levels (`scan-check-final`), the floorplan rules (`floorplan-check-final`,
+`top-check-final`), the slice's clock budgets (`slice-clock-check`), the egress
+port delays (`port-delay-check`), the banned cell count (`banned-check`) and
+flat timing across the hierarchy with the clock insertion and skew of both
+closures (`flat-timing`, `flat-timing-eco`). Under `make -j` each part starts
+when the databases it reads exist, every part runs, and the target lists each
+part's verdict and fails at the end if any failed. It takes many hours and has
+not yet completed in one run. The slice took 36 minutes from synthesis to GDS
 in run 23 on 4 and 12 threads, most of it in detailed route.
 `make eco-slice` builds the slice's late kit update on the final slice
 (`make kit` first builds the variant platform into build/), and
