@@ -399,3 +399,33 @@ is built. Area is standard cells plus macros.
      - 0 router markers after each route
      - clk_core 575.3 ps insertion, 90.0 ps skew (flat, SS)
      - `Repair on the routed, extracted levels <top_route_eco.rst>`_
+   * - 39
+     - slice
+     - rebuilt from the committed files on a third machine, as run 33; full sign-off PASS
+     - +9.9 (sign-off)
+     - 0.0
+     - +5.1 (sign-off, FF)
+     - 0
+     - 0; sign-off DRC passes
+     - 7,149.5 um2 cell area
+     - `Slice rebuilt from the committed files <slice_rebuild.rst>`_
+   * - 40
+     - slice
+     - ECO for the late kit update on run 39, as run 35; full sign-off PASS
+     - +7.0 (sign-off, variant)
+     - 0.0
+     - +11.7 (sign-off)
+     - not reported (incremental global route)
+     - 0; sign-off DRC passes
+     - 7,155.0 um2 cell area
+     - `Slice rebuilt from the committed files <slice_rebuild.rst>`_
+   * - 41
+     - top
+     - rebuilt on slice run 39 to GDS; spread repair's swaps ahead of the incremental global route and a fresh router check beside its nets; full sign-off
+     - +5.8 extracted at SS
+     - 0.0
+     - -21.7 at FF (eg*_ready, 4 endpoints)
+     - 0
+     - 0 router markers after the functional session's route; no fresh check marker
+     - 30,539 top cells plus 8 slices
+     - `Repair on the routed, extracted levels <top_route_eco.rst>`_

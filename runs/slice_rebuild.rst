@@ -106,3 +106,15 @@ eco-slice``), with the same thread counts. Both repeated their runs exactly:
      - SS setup +11.3 ps, FF hold +11.7 ps, no slew, capacitance or fanout
        violation; the frozen list written again unchanged (one instance)
      - run 35
+
+``signoff run signoff/tdr_slice.toml -j 2 --record`` on run 39 (commit
+401f721, about 3,620 s beside the top's route): SIGNOFF PASS, 29 checks pass
+(frozen, antenna, levels, faults and record not applicable), with the figures
+of run 33 in ``runs/signoff.csv``: setup +9.9 ps, hold +5.1 ps, 31.2 mW, IR
+0.41% at most, DRC on 47 of 234 windows. ``signoff run
+signoff/tdr_slice_eco.toml -j 2 --record`` on run 40 (about 3,480 s): SIGNOFF
+PASS, 29 checks pass (antenna, rebuilt, levels, faults and record not
+applicable): setup +7.0 ps and hold +11.7 ps over the variant's corners,
+31.4 mW, IR 0.42% at most, cell area 7,155.0 um2; its rows in
+``runs/signoff.csv`` replace those of run 29, which the ECO of run 27 had
+written. Both reports now stand where the top's sign-off reads them.

@@ -340,3 +340,61 @@ clocks (7 of 7), levels and IR pass: 2.37% on VDD and 2.31% on VSS against
 -40.0 ps, 7 of 13,525 endpoints in func and 8 in shift; SS setup passes
 (+5.1 ps). The full sign-off of the ECO (DRC, LVS, routing, the logic
 checks) has not run. Picture: runs/top_eco.png.
+
+Run 41: the top rebuilt, with a fresh check beside the spread repair
+--------------------------------------------------------------------
+
+Run 37's two sign-off routing markers lay between the wide clock trunk and the
+output nets of two clock gates whose cells the spread repair had swapped from
+SLVT to LVT. The router had routed those nets again and reported no marker.
+Two changes went into the functional route session for this run:
+
+* the spread repair makes its Vt swaps before the incremental global route
+  starts, so that the swapped cells' nets keep their guides, and removes the
+  late group's delay buffer after it starts, as before;
+* after the route of the changes, the router's checker runs afresh over boxes
+  5 um around the nets of every cell the spread repair changed, and the nets
+  of each marker between one of those nets and another shape are routed again
+  (``route_checked`` in ``flow/scripts/route_markers.tcl``). A check over a
+  box also reports markers where the box or the checker's own tiles cut a
+  wire, so markers of a single net and markers within 0.05 um of a tile edge
+  are left out. ``make route-check-fault`` shows the check counting two
+  signal wires 5 nm apart on M5 of the final slice (3 markers).
+
+The checker's memory grows with the area it checks: more than 30 GB for the
+whole slice, more than 20 GB for 190 by 70 um of the top, 7.2 GB and 51 s for
+40 by 40 um of the top. The first session of this run was stopped by the
+kernel's out-of-memory killer while a trial check of the larger size ran beside
+it, so the check now works in pieces of at most 40 by 40 um, and the session
+was run again from its start.
+
+The build folder was lost with the machine, so the top was built from the
+abstract of slice run 39 with ``make final-top`` at commit 401f721 (the route
+session at 7f80878), with the thread counts of run 34. Every stage up to the
+functional route session repeated run 34: 16 router markers after iteration
+12, the clock session's three buffers (1,492 s), the shift session's TT and
+FF hold of -17.0 and -55.4 ps on ``eg*_ready``, and the same 17 delay cells on
+the ``eg*_ready`` nets.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - result
+   * - spread repair
+     - the same eight cells to LVT and ``delaybuf_25_clk_core`` removed;
+       the top's registers at 468.1 to 554.4 ps on the estimate
+   * - route of the changes
+     - 59 nets (43 changed, the rest named by markers), 1,181 s, 0 router
+       markers
+   * - fresh check
+     - 15 nets of the spread repair's cells in 4 boxes: no marker between
+       them and another shape; 116 markers of single nets or at tile edges
+       left out
+   * - final stage (extracted, views for the slices)
+     - SS setup +5.8 ps, SS hold +19.2 ps, FF hold -21.7 ps (TNS -71.1 ps)
+       on ``eg*_ready``, as in run 37
+
+``make top-check-final`` (SLVT 11.4% of 30,539 top cells), ``make
+port-delay-check`` (1,048 egress ports in both modes) and ``make
+scan-check-final`` (every chain, 5,277 top scan flops, 49 s) pass on run 41.
