@@ -398,3 +398,11 @@ the ``eg*_ready`` nets.
 ``make top-check-final`` (SLVT 11.4% of 30,539 top cells), ``make
 port-delay-check`` (1,048 egress ports in both modes) and ``make
 scan-check-final`` (every chain, 5,277 top scan flops, 49 s) pass on run 41.
+
+Flat timing on run 41 (``make flat-timing``): SS func setup +33.3 ps and hold
++14.6 ps, shift setup +8,933.8 ps and hold +29.6 ps; FF func hold +6.0 ps and
+shift hold +11.6 ps; ``clk_core`` insertion 554.4 ps and skew 86.4 ps at SS
+(limits 595 and 100), the top's registers at 468.1 to 554.4 ps and the slices'
+at 487.1 to 547.2 ps. At FF the skew reads 112.0 ps (run 37: 116.8 ps),
+reported and not judged. Run 37 read 468.2 ps at the earliest top register and
+86.2 ps of skew; the 0.2 ps between the runs was not traced.

@@ -19,7 +19,9 @@ hold +5.1 ps, IR 0.37% and 0.41%, DRC clean, 31.2 mW; runs/slice_rebuild.rst).
 Run 27 was the first closure before it. The late kit update applied to run 33
 by ECO (run 35, `make eco-slice`) replaces its 13 banned instances, routes
 clean and ends SIGNOFF PASS in `signoff run signoff/tdr_slice_eco.toml`
-(runs/slice_rebuild.rst, runs/slice_eco.rst for the stage). The RTL is frozen with
+(runs/slice_rebuild.rst, runs/slice_eco.rst for the stage). Built once more
+from a clean build folder on another machine, both repeated exactly (runs 39
+and 40), and both sign-offs passed again with `--record`. The RTL is frozen with
 the slice outline (runs/rtl_freeze.rst); one change since, the scan chains'
 order through the slices at the top, came from run 19's flat timing.
 
