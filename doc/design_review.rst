@@ -297,12 +297,13 @@ measured floorplan and delays. The review found items 19 to 21.
 
 Run status of items 19 to 21: the slice clock check on slice run 33 passes
 ``clk_core`` (188.7 to 222.4 ps) and fails ``clk_egress`` (137.6 ps against
-110 ps), which stays open. Flat timing of top run 37, on slice run 33, reads
-554.4 ps of ``clk_core`` insertion and 86.2 ps of skew at SS (limits 595 and
+110 ps), which stays open. Flat timing of top run 41, on slice run 39, reads
+554.4 ps of ``clk_core`` insertion and 86.4 ps of skew at SS (limits 595 and
 100), with the trunk and H-tree routed on M6 and M7; run 34 read 559.9 and
-107.2 ps before the spread repair of the allocator's count gate groups. Sign-off measured the top's IR drop on the redrawn grid in run 30:
-2.26% on VDD and 2.24% on VSS at 267.4 mW, under the 2.4% that item 21 leaves
-for the ECO.
+107.2 ps before the spread repair of the allocator's count gate groups.
+Sign-off measured the top's IR drop on the redrawn grid in run 41 at 2.28% on
+VDD and 2.22% on VSS at 268.3 mW, under the 2.4% that item 21 leaves for the
+ECO, and in the ECO's ``--only`` run 38 at 2.37% and 2.31%.
 
 These were also noted and are not faults. The first-grant latency is exactly
 the 5-cycle limit once the one-hot decode stage is counted, so no stage may be

@@ -296,23 +296,22 @@ Open items
 These hold for the first closure as it stands:
 
 * The slice is signed off (slice run 33, the first closure rebuilt from the
-  committed files, SIGNOFF PASS), and so is its ECO for the late kit update
-  (run 35). Its ``clk_egress`` tree reaches the egress registers in 137.6 ps
-  at SS against the 110 ps of the clock plan, and the top's egress budget
-  must carry the difference.
-* The top is not signed off. Run 37, on slice run 33, passes flat timing at
+  committed files, SIGNOFF PASS, and run 39, the same build again), and so is
+  its ECO for the late kit update (runs 35 and 40). Its ``clk_egress`` tree
+  reaches the egress registers in 137.6 ps at SS against the 110 ps of the
+  clock plan, and the top's egress budget must carry the difference.
+* The top is not signed off. Run 41, on slice run 39, passes flat timing at
   SS and FF inside the die, with 554.4 ps of ``clk_core`` insertion and
-  86.2 ps of skew at SS (limits 595 and 100); ``eg*_ready`` hold into the far
-  columns' slices misses by 21.7 ps at FF, and the route ends with no router
-  marker. Run 30's full sign-off read IR at 2.26% on VDD and 2.24% on VSS and
-  passed LVS. The run record *Repair on the routed, extracted levels* gives
-  the figures.
+  86.4 ps of skew at SS (limits 595 and 100). Its sign-off passes routing,
+  DRC, LVS, IR (2.28% on VDD, 2.22% on VSS at 268.3 mW) and every other check
+  but two: ``eg*_ready`` hold into the far columns' slices misses by 21.7 ps
+  at FF, and the shift mode's ``sdc`` item is open on the command's reading.
+  The run record *Repair on the routed, extracted levels* gives the figures.
 * The top's ECO for the late kit update (run 38, on top run 37) holds no
   banned instance, routes to no router marker and passes flat timing at SS
   (575.3 ps of ``clk_core`` insertion, 90.0 ps of skew), but misses
-  ``eg*_ready`` hold at FF by 40.0 ps and has no full sign-off.
-* Top run 37's sign-off reads 2 M6 spacing markers between trunk nets and
-  two clock gate output nets that its spread repair routed again.
+  ``eg*_ready`` hold at FF by 40.0 ps and has no full sign-off. It has not
+  been built on run 41.
 * The views listed above were built by ``make views`` from slice run 33 and
   top run 37, the first closure.
 

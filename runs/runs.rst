@@ -421,7 +421,7 @@ is built. Area is standard cells plus macros.
      - `Slice rebuilt from the committed files <slice_rebuild.rst>`_
    * - 41
      - top
-     - rebuilt on slice run 39 to GDS; spread repair's swaps ahead of the incremental global route and a fresh router check beside its nets; full sign-off
+     - rebuilt on slice run 39 to GDS; spread repair's swaps ahead of the incremental global route and a fresh router check beside its nets; full sign-off: routing and DRC clean, open only on slack and sdc
      - +5.8 extracted at SS
      - 0.0
      - -21.7 at FF (eg*_ready, 4 endpoints)

@@ -406,3 +406,31 @@ shift hold +11.6 ps; ``clk_core`` insertion 554.4 ps and skew 86.4 ps at SS
 at 487.1 to 547.2 ps. At FF the skew reads 112.0 ps (run 37: 116.8 ps),
 reported and not judged. Run 37 read 468.2 ps at the earliest top register and
 86.2 ps of skew; the 0.2 ps between the runs was not traced.
+
+The two gate output nets of run 37's markers kept their wires through the
+session: ``u_alloc.token_clk`` and ``clknet_0_u_alloc.gen_count[96].count_clk``
+hold the same 140 and 273 wire entries in the shift session's database and in
+the route session's, so the router did not route them again once the swaps
+came ahead of the incremental global route.
+
+Full sign-off of run 41 (``signoff run signoff/tdr_top.toml -j 6 --record``,
+commit 1226a5c, with slice run 39's report in place, about 5,650 s):
+SIGNOFF FAIL, 26 checks pass (lock, size, structure, design, equiv 6/6, rtl,
+bench 16/16, coverage, gatesim 24/24, crossings 5/5, placement, mutants,
+parasitics, electrical 13/13, corners, grid, power, exceptions, clocks 7/7,
+constrained, IR, macros, LVS, DRC, levels, goals).
+
+* routing fails on one item alone: its pending row, since nothing fails under
+  it (5 of 6 items pass, no marker). The row is removed.
+* slack is open on the ``eg*_ready`` FF hold, -21.7 ps at 4 of 13,525
+  endpoints in each mode, and sdc on its 'tool:' row (shift read against
+  477.4 ps); both rows stay.
+* power 268.3 mW with each slice at its own run's 31.21 mW; IR 2.28% on VDD
+  and 2.22% on VSS against 2.5%; DRC passes with no marker outside the 17
+  rules that stock blocks break too (489 of 2,442 windows; 407,547 markers in
+  those rules not judged).
+
+With the routing row gone, every check of run 41 that fails is on a pending
+row, so the first closure's top stands at the two open items. Its figures
+replace run 30's in ``runs/signoff.csv`` (setup +5.8 ps, hold -21.7 ps,
+268.3 mW, cell area 4,934.9 um2, 915,863 um of wire).

@@ -53,6 +53,17 @@ slice's report was not where the configuration looks; run again with it
 there, power, IR and levels pass (268.3 mW, IR 2.28% on VDD and 2.22% on
 VSS).
 
+Run 41 is the top built again from a clean build folder on slice run 39, with
+the spread repair's Vt swaps ahead of the incremental global route, so that
+the swapped gates' nets keep their wires, and the router's checker run afresh
+beside the repair's nets after the route. Its timing repeats run 37 (flat
+`clk_core` insertion 554.4 ps and skew 86.4 ps at SS). Its full `signoff run
+signoff/tdr_top.toml --record` passes 26 checks, routing and DRC among them
+with no marker; slack and `sdc` are open on their pending rows (the
+`eg*_ready` FF hold, -21.7 ps, and the 'tool:' row), and routing failed only
+on its own pending row, which had nothing left to fail and is removed. The
+first closure's top therefore stands at those two open items.
+
 The late kit update applied to run 37 by ECO (run 38, `make eco-top`)
 replaces 2,124 banned instances, routes to 0 router markers (the router's
 DRT-1231 stop on one pin is handled by a restart with that net unrouted), and
@@ -85,21 +96,21 @@ not signed off either.
 | slice IR drop | at most 0.5% | 0.37% VDD, 0.41% VSS at 31.2 mW (run 33) | slice `signoff` |
 | clk_core insertion inside the slice | at most 240 ps, 40 ps spread | 188.7 to 222.4 ps at SS, spread 33.7 ps (run 33, extracted) | `make slice-clock-check` |
 | clk_egress insertion inside the slice | at most 110 ps | 137.6 ps at SS (run 33); 159.2 ps in run 27 | `make slice-clock-check`, runs/slice_clock_tree.rst |
-| clk_core insertion, top port to every register | at most 595 ps | 554.4 ps at SS (run 37, flat timing of both extracted levels); run 34: 559.9 ps | `make flat-timing`, runs/top_route_eco.rst |
-| clk_core skew across slices and top | at most 100 ps | 86.2 ps at SS (run 37, flat timing, after the spread repair of the allocator's count gate groups); run 34: 107.2 ps | `make flat-timing`, runs/top_route_eco.rst |
-| setup and hold inside the die, flat | no violation | run 37: SS setup +33.3 ps, hold +14.6 ps; FF hold +6.0 ps, shift +11.6 ps | `make flat-timing`, runs/top_route_eco.rst |
-| egress ports at the top | 450 ps at the die edge | SS setup passes (run 37, sign-off); `eg*_ready` hold at FF -21.7 ps at 4 far-column endpoints (run 37, as in run 34); run 31: -49.2 ps | top `signoff`, run 37; runs/top_route_eco.rst |
+| clk_core insertion, top port to every register | at most 595 ps | 554.4 ps at SS (runs 37 and 41, flat timing of both extracted levels); run 34: 559.9 ps | `make flat-timing`, runs/top_route_eco.rst |
+| clk_core skew across slices and top | at most 100 ps | 86.4 ps at SS (run 41, flat timing, after the spread repair of the allocator's count gate groups); run 37: 86.2 ps; run 34: 107.2 ps | `make flat-timing`, runs/top_route_eco.rst |
+| setup and hold inside the die, flat | no violation | runs 37 and 41: SS setup +33.3 ps, hold +14.6 ps; FF hold +6.0 ps, shift +11.6 ps | `make flat-timing`, runs/top_route_eco.rst |
+| egress ports at the top | 450 ps at the die edge | SS setup passes (run 37, sign-off); `eg*_ready` hold at FF -21.7 ps at 4 far-column endpoints (runs 37 and 41, as in run 34); run 31: -49.2 ps | top `signoff`, run 37; runs/top_route_eco.rst |
 | slice utilization | 53% at RTL freeze | 53.3% at the floorplan, 57.6% routed | runs/rtl_freeze.rst, slice `signoff` |
 | channels between slices | at most 12 um | 11.96 um | `make top-check` |
 | SLVT share | at most 25% of cells | 2.5% of 40,609 slice cells (run 33), 11.4% of 30,539 top cells (run 37) | final stage summary, `top-check-final` |
 | scan shift through every chain | all chains shift | slice: 4 of 4 chains; top with eight slices: all chains, 5,277 top scan flops (run 37) | `scan-check-final` |
 | four-state run of tdr_top after reset | no control output unknown | PASS, 264 of 264 flits | `make four-state` |
 | slice floorplan rules on the final database | all hold | all hold | `floorplan-check-final` |
-| top routing | no violation | 0 router markers (run 37, after the functional session's route); run 30's sign-off: 16 | runs/top_route_eco.rst |
+| top routing | no violation | no marker in sign-off's routing check (run 41); run 37's sign-off: 2 M6 spacing markers; run 30's: 16 | runs/top_route_eco.rst |
 | top floorplan rules on the final database | all hold | all hold (run 37) | `top-check-final` |
-| top sign-off in full | SIGNOFF PASS | run 37: SIGNOFF FAIL, 24 checks pass; slack open on `eg*_ready` hold at FF (-21.7 ps), sdc on its 'tool:' row; routing fails on 2 M6 spacing markers, levels on the slice report's place (run again with power and IR: all three pass), drc only on its pending row, now removed | top `signoff --record`, run 37; runs/top_route_eco.rst |
-| top IR drop | at most 2.5% (the top's share of 3%), drawn to 2.4% | 2.28% VDD, 2.22% VSS at 268.3 mW with each slice at its own run's 31.21 mW (run 37, `signoff --only power,ir,levels`); run 30: 2.26% and 2.24% at 267.4 mW | top `signoff --only`, run 37 |
-| top DRC | no class beyond a stock block's | no marker outside the 17 classes that stock blocks break too (run 37, 489 of 2,442 windows; 407,549 markers in those classes not judged); run 30: 2 markers of M4.AUX.3 | top `signoff`, run 37 |
+| top sign-off in full | SIGNOFF PASS | run 41: SIGNOFF FAIL, 26 checks pass (routing, DRC and LVS among them); slack open on `eg*_ready` hold at FF (-21.7 ps) and sdc on its 'tool:' row, routing failed only on its own pending row, now removed; run 37: 24 checks, routing failed on 2 M6 spacing markers | top `signoff --record`, run 41; runs/top_route_eco.rst |
+| top IR drop | at most 2.5% (the top's share of 3%), drawn to 2.4% | 2.28% VDD, 2.22% VSS at 268.3 mW with each slice at its own run's 31.21 mW (runs 37 and 41); run 30: 2.26% and 2.24% at 267.4 mW | top `signoff`, run 41 |
+| top DRC | no class beyond a stock block's | no marker outside the 17 classes that stock blocks break too (runs 37 and 41, 489 of 2,442 windows; 407,547 markers in those classes not judged in run 41); run 30: 2 markers of M4.AUX.3 | top `signoff`, run 41 |
 
 ## Using it
 
@@ -169,15 +180,12 @@ models.
 
 ## Open
 
-- The top is not signed off. Run 37's full sign-off fails on `eg*_ready`
+- The top is not signed off. Run 41's full sign-off is open on `eg*_ready`
   hold at FF (-21.7 ps at the far columns; three attempts, the cause and the
-  best balance in runs/top_route_eco.rst) and on 2 M6 spacing markers that
-  the router did not report, between trunk nets and the output nets of two
-  clock gates whose Vt the spread repair swapped (signoff/pending); a route
-  round on those two nets, or a spread repair that leaves a swapped gate's
-  nets alone, is the next step. Its levels check found no slice report where
-  the configuration looks, on this machine; power, IR and levels, run
-  again with the slice's reports there (`signoff --only`), pass.
+  best balance in runs/top_route_eco.rst) and on the shift mode's `sdc`
+  'tool:' row, and failed otherwise only on the routing check's pending row
+  (run 37's two M6 markers, gone in run 41), which is removed; the run was
+  not repeated without that row.
 - The top's ECO (run 38) holds no banned instance and passes flat timing,
   but misses `eg*_ready` hold at FF by 40.0 ps for the same cause, and its
   full `signoff run signoff/tdr_top_eco.toml` has not run; with `--only`,
@@ -187,9 +195,11 @@ models.
   iteration, in runs 36 and 38 alike, although pin access finds an access
   point for every pin; the route session restarts with that net unrouted,
   and why the router loses the access point was not traced.
-- The route script of the top's ECO changed after run 38's first pass only in
-  the names of its input and output, so that pass was kept (`make -o`); the
-  next `make eco-top` routes it again from the start.
+- The top's ECO has not yet been built on run 41 (run 38 was made on run 37,
+  on a machine whose build folder is gone). Its route session routes about
+  9,300 nets again and has no fresh check beside them, since the checker's
+  memory grows with the area it checks, so its routing check may find
+  markers of the kind run 37 had.
 - The shift mode's `sdc` item reads the same egress port delays against a
   mean arrival of 488.1 ps where the functional mode reads 0 (run 30); it is
   listed as the command's ('tool:'). `make port-delay-check` stands in for
