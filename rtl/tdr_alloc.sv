@@ -411,14 +411,20 @@ module tdr_alloc (
 
   // CHECKS
   // Cleared at power-up in simulation, so that registers that start at random before the
-  // first reset trip no check. It has no load, so synthesis drops it.
-  logic checks_armed = 1'b0;
+  // first reset trip no check, and in test mode, where scan and the open clock gates load
+  // every register. The checks return at the next reset with test_mode at 0. They have no
+  // load, so synthesis drops them.
+  logic armed_q = 1'b0;
+  logic checks_armed;
 
   always_ff @(posedge clk) begin
-    if (rst) begin
-      checks_armed <= 1'b1;
-    end
+    if (test_mode)
+      armed_q <= 1'b0;
+    else if (rst)
+      armed_q <= 1'b1;
   end
+
+  assign checks_armed = armed_q & ~test_mode;
 
   logic [2:0][7:0] latency_probe;
   logic [7:0]      probe_now;

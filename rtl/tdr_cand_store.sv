@@ -56,14 +56,20 @@ module tdr_cand_store #(
 
   // CHECK ARMING
   // Cleared at power-up in simulation, so that registers that start at random before the
-  // first reset trip no check. They have no load, so synthesis drops them.
-  logic checks_armed = 1'b0;
+  // first reset trip no check, and in test mode, where scan and the open clock gates load
+  // every register. The checks return at the next reset with test_mode at 0. They have no
+  // load, so synthesis drops them.
+  logic armed_q = 1'b0;
+  logic checks_armed;
 
   always_ff @(posedge clk) begin
-    if (rst) begin
-      checks_armed <= 1'b1;
-    end
+    if (test_mode)
+      armed_q <= 1'b0;
+    else if (rst)
+      armed_q <= 1'b1;
   end
+
+  assign checks_armed = armed_q & ~test_mode;
 
   localparam logic [1:0] ENTRY_CANDIDATES = 2'd0;
   localparam int         QUEUE = 4;
@@ -198,6 +204,7 @@ module tdr_cand_store #(
   logic [7:0][34:0]             slot_desc;
   logic [7:0][7:0]              slot_pending;
   logic [7:0]                   slot_drop;
+  logic                         entry_sent;       // last beat of the head list loaded into cq
 
   for (genvar s = 0; s < 8; s++) begin : g_slot
     logic                              busy_q;
@@ -205,6 +212,7 @@ module tdr_cand_store #(
     logic                              walked_q;
     logic                              paid_q;
     logic                              granted_any_q;
+    logic                              sent_q;
     logic                              error_q;
     logic [7:0]                        pending_q;
     logic [CAND_DEPTH*7-1:0]           expert_q;
@@ -219,6 +227,7 @@ module tdr_cand_store #(
     logic                              is_payload;
     logic                              is_pass;
     logic                              is_release;
+    logic                              is_sent;
     logic [2:0]                        grant_group;
     logic [7:0]                        grant_dest;
     logic                              list_clk;
@@ -230,6 +239,7 @@ module tdr_cand_store #(
     assign is_payload = payload_done & (payload_slot == 3'(s));
     assign is_pass = pass_valid & (pass_slot == 3'(s));
     assign is_release = release_mask[s];
+    assign is_sent = entry_sent & (head_slot == 3'(s));
 
     // STATUS
     always_ff @(posedge clk) begin
@@ -239,18 +249,21 @@ module tdr_cand_store #(
         walked_q <= 1'b0;
         paid_q <= 1'b0;
         granted_any_q <= 1'b0;
+        sent_q <= 1'b0;
       end else if (is_commit) begin
         busy_q <= 1'b1;
         listed_q <= 1'b0;
         walked_q <= 1'b0;
         paid_q <= 1'b0;
         granted_any_q <= 1'b0;
+        sent_q <= 1'b0;
       end else begin
         busy_q <= busy_q & ~is_release;
         listed_q <= listed_q | is_list;
         walked_q <= walked_q | (is_grant & grant_last);
         paid_q <= paid_q | is_payload;
         granted_any_q <= granted_any_q | (is_grant & grant_grant);
+        sent_q <= sent_q | is_sent;
       end
     end
 
@@ -334,10 +347,12 @@ module tdr_cand_store #(
     assign slot_header[s] = {error_q, batch_q, token_q};
     assign slot_granted[s] = granted_q;
     assign slot_pending[s] = pending_q;
-    assign slot_drop[s] = busy_q & walked_q & paid_q & ~granted_any_q;
+    // The cq beats read the list bank until the last one, so the slot is
+    // held until its entry has left even when the walk ended early.
+    assign slot_drop[s] = busy_q & walked_q & paid_q & sent_q & ~granted_any_q;
     assign busy[s] = busy_q;
     assign listed[s] = listed_q;
-    assign token_ready[s] = busy_q & walked_q & paid_q & (|pending_q);
+    assign token_ready[s] = busy_q & walked_q & paid_q & sent_q & (|pending_q);
     assign release_mask[s] = slot_drop[s] | (pass_free & (pass_free_slot == 3'(s)));
   end
 
@@ -377,6 +392,7 @@ module tdr_cand_store #(
 
   assign cq_advance = ~cq_valid | cq_ready;
   assign queue_pop = cq_advance & beat_valid & beat_last;
+  assign entry_sent = queue_pop & head_is_list;
 
   always_ff @(posedge clk) begin
     if (rst) begin

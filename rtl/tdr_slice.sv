@@ -174,6 +174,7 @@ module tdr_slice #(
   tdr_staging u_staging (
     .clk          (clk_core),
     .rst          (rst),
+    .test_mode    (test_mode),
     .slot_avail   (slot_avail),
     .slot_next    (slot_next),
     .slot_take    (slot_take),

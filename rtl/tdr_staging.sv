@@ -2,6 +2,7 @@
 module tdr_staging (
   input  logic         clk,
   input  logic         rst,
+  input  logic         test_mode,
 
   // SLOT FREE LIST
   output logic         slot_avail,
@@ -25,14 +26,20 @@ module tdr_staging (
 
   // CHECK ARMING
   // Cleared at power-up in simulation, so that registers that start at random before the
-  // first reset trip no check. They have no load, so synthesis drops them.
-  logic checks_armed = 1'b0;
+  // first reset trip no check, and in test mode, where scan and the open clock gates load
+  // every register. The checks return at the next reset with test_mode at 0. They have no
+  // load, so synthesis drops them.
+  logic armed_q = 1'b0;
+  logic checks_armed;
 
   always_ff @(posedge clk) begin
-    if (rst) begin
-      checks_armed <= 1'b1;
-    end
+    if (test_mode)
+      armed_q <= 1'b0;
+    else if (rst)
+      armed_q <= 1'b1;
   end
+
+  assign checks_armed = armed_q & ~test_mode;
 
   // FREE LIST
   logic [7:0] free_q;

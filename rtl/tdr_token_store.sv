@@ -27,14 +27,20 @@ module tdr_token_store (
 
   // CHECK ARMING
   // Cleared at power-up in simulation, so that registers that start at random before the
-  // first reset trip no check. They have no load, so synthesis drops them.
-  logic checks_armed = 1'b0;
+  // first reset trip no check, and in test mode, where scan and the open clock gates load
+  // every register. The checks return at the next reset with test_mode at 0. They have no
+  // load, so synthesis drops them.
+  logic armed_q = 1'b0;
+  logic checks_armed;
 
   always_ff @(posedge clk_core) begin
-    if (rst) begin
-      checks_armed <= 1'b1;
-    end
+    if (test_mode)
+      armed_q <= 1'b0;
+    else if (rst)
+      armed_q <= 1'b1;
   end
+
+  assign checks_armed = armed_q & ~test_mode;
 
   // XD INPUT REGISTERS
   logic         xd_valid_q;
