@@ -22,6 +22,8 @@ Conventions
   unused bits of an input flit are ignored.
 * A BF16 value is sign (bit 15), exponent (14:7) and mantissa (6:0).
 * Times are in cycles of `clk_core` unless a port is on `clk_egress`.
+* The two clocks may run at any phase and ratio, each at or below its stated
+  frequency.
 
 Top level ports (tdr_top)
 -------------------------
@@ -323,9 +325,9 @@ no beat. A slice gets at most one beat per cycle and has no backpressure.
    * - `gr_last`
      - the walk of this token has ended
    * - `gr_rank`
-     - rank of the candidate in the list
+     - rank of the candidate in the list, no meaning when `gr_grant` is 0
    * - `gr_slot`
-     - slot number of the grant
+     - slot number of the grant, no meaning when `gr_grant` is 0
    * - `gr_token`
      - token index in its batch
    * - `gr_batch`
@@ -440,7 +442,7 @@ destination may follow with no idle cycle.
    * - 0
      - 1 header
      - 15:0 token index, 17:16 batch, 18 payload error
-   * - 1 to n (n grants)
+   * - 1 to n (n grants), in any order
      - 2 descriptor
      - 6:0 expert, 18:7 slot number, 34:19 BF16 weight (the expert's score)
    * - others
@@ -527,8 +529,8 @@ With `test_mode` at 1 and `scan_en` at 0, each reset port acts on the logic
 behind it at the next edge of its clock, and `ig_ready` and `eg_valid` are low
 while the port is low. A `valid` that is high stays high until its transfer,
 but `eg_data` and `eg_last` may change while they wait, because the open clock
-gates reload data registers on every edge. `rst_core_n` must be applied before
-the block carries traffic again in the `func` mode.
+gates reload data registers on every edge. `rst_core_n` must be applied with
+`test_mode` at 0 before the block carries traffic again.
 
 Where requests meet
 -------------------

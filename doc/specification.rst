@@ -113,7 +113,7 @@ Slot decisions
 ~~~~~~~~~~~~~~
 
 Decisions are committed from the control flit and the 16 score flits alone.
-The first grant is due about three cycles after the last score flit, long
+The first grant is due 9 cycles after the last score flit, long
 before the payload ends, and a count cannot be taken back. Payloads also
 differ between the four routers, so a payload fault in one router must not
 change its decisions. A wrong payload length is therefore repaired to 32 flits
