@@ -19,7 +19,7 @@ OPENROAD := openroad -exit -no_init -threads 4
 # The function checks and the slice flow share nothing but the sources, so CI runs them side by
 # side (make -j). Every sign-off run here gets a folder of its own, because a run empties its
 # folder first and refuses one that another run holds.
-check: model-tests designs four-state four-state-fault bench mutants coverage place-slice early \
+check: model-tests designs four-state four-state-fault bench cq-stall mutants coverage place-slice early \
        floorplan-check floorplan-check-fault
 
 model-tests:
@@ -410,6 +410,24 @@ banned-check-fault: kit final-slice
 # FOUR-STATE RESET
 four-state:
 	python3 tests/four_state.py --work build/four_state
+
+# SLICE CQ BENCH
+# The slice bench plays the allocator at the slice's own ports, where the top bench cannot reach.
+# Sign-off runs it for coverage and mutants only, so its pass is judged here as well.
+CQ_STALL_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('designs/tdr_slice.json'))['files']))") \
+                  tests/icg_model.sv tb/models/fakeram_256x128.sv tb/models/fakeram7_128x64.sv \
+                  tb/tdr_tb_pkg.sv tb/tdr_tb_ingress.sv tb/tdr_tb_reset_track.sv tb/tdr_slice_tb.sv
+
+cq-stall:
+	mkdir -p build/cq_stall
+	verilator --binary --timing -Wno-fatal -j 2 --timescale 1ns/1ps --top-module tdr_slice_tb \
+	  -Mdir build/cq_stall/obj -o tdr_slice_tb $(CQ_STALL_FILES) > build/cq_stall/build.log 2>&1 \
+	  || { tail -n 20 build/cq_stall/build.log; exit 1; }
+	build/cq_stall/obj/tdr_slice_tb +test=cq_stall +period_ns=1.176 > build/cq_stall/run.log 2>&1 \
+	  || { tail -n 20 build/cq_stall/run.log; exit 1; }
+	grep "checked\|^BENCH" build/cq_stall/run.log
+	grep -qx "BENCH PASS" build/cq_stall/run.log
+	! grep -q "BENCH FAIL\|%Error\|Assertion failed" build/cq_stall/run.log
 
 # The check must refuse a copy of the RTL whose egress side misses the core reset.
 four-state-fault:

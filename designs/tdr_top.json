@@ -66,8 +66,8 @@
       "+test=config_stream",
       "+test=backpressure",
       "+test=core_reset",
+      "+test=scan_checks",
       "+test=egress_reset",
-      "+test=egress_reset_last",
       "+test=malformed",
       "+test=one_slice",
       "+test=batch_mix",

@@ -67,7 +67,7 @@ interface* as they stand.
        settled pointer, retires the descriptors taken in full and rewinds to
        the rest. The egress leaves reset only after the core side's
        acknowledgment has crossed back.
-     - Murphi model ``egress_restart``, bench run ``egress_reset_last``
+     - Murphi model ``egress_restart``, bench run ``egress_reset``
    * - 6
      - ``rst_core_n`` falls 0.3 ns after a core edge while ``ig_valid`` and a
        registered ``ig_ready`` are high. At the next edge upstream counts a
@@ -107,8 +107,8 @@ interface* as they stand.
      - Assertion is synchronized as well as release. One local reset
        register gates ``eg_valid`` and freezes the read pointer on the same
        edge.
-     - Murphi model ``egress_restart``, bench runs ``egress_reset`` and
-       ``egress_reset_last``, crossing check of the sign-off tool
+     - Murphi model ``egress_restart``, bench run ``egress_reset``,
+       crossing check of the sign-off tool
    * - 10
      - The path from the reset port through the synchronizer's asynchronous
        clear to the gated ``ig_ready`` and ``eg_valid`` had 45 ps to cross the
@@ -224,8 +224,8 @@ items 12 to 18.
        pointer it samples is the frozen one. The pointer counts entries taken
        in full, a descriptor flit has an entry of its own, and ``rst_core_n``
        clears pointer, request and acknowledgment on both sides.
-     - Murphi model ``egress_restart``, bench runs ``egress_reset``,
-       ``egress_reset_last`` and ``core_reset``
+     - Murphi model ``egress_restart``, bench runs ``egress_reset`` and
+       ``core_reset``
    * - 16
      - The interface still gave ``CAND_DEPTH`` as 12 after the design moved
        to 10. Under reroute with capacity 1, a token whose first eight

@@ -126,8 +126,8 @@ flit by descriptor and position instead. The RTL adds one wait that the model
 does not have: the rewind also waits while a descriptor read from the queue is
 in flight, so that a descriptor just taken from its expert list is among the
 unretired ones when the write side goes back. This only delays the rewind
-while the egress side is stopped, and it is exercised by the bench runs
-`egress_reset` and `egress_reset_last`, not by the model.
+while the egress side is stopped, and it is exercised by the bench run
+`egress_reset`, not by the model.
 
 Checks:
 

@@ -838,11 +838,15 @@ the slices where they stand, through the top. Its runs are selected by
      - ``rst_core_n`` alone in mid-traffic, asserted with valid and ready
        high and also in mid-packet, and an access in the first cycle after the
        reset ends
+   * - ``scan_checks``
+     - saturated traffic cut by ``test_mode`` with ``scan_en`` low while the
+       ports transfer, then by scan shift at 100 MHz with random ``scan_in``,
+       with the design's own checks on, then both resets with ``test_mode``
+       at 0 and checked traffic
    * - ``egress_reset``
      - ``rst_egress_n`` alone in mid-traffic with ``eg_valid`` and
-       ``eg_ready`` high, and an access in the first cycle after
-   * - ``egress_reset_last``
-     - ``rst_egress_n`` asserted on the cycle an ``eg_last`` completes
+       ``eg_ready`` high, and an access in the first cycle after, then
+       asserted on the cycle an ``eg_last`` completes and just after it
    * - ``malformed``
      - packets of every length class under random backpressure
    * - ``one_slice``
@@ -857,12 +861,18 @@ the slices where they stand, through the top. Its runs are selected by
        split into passes around it, and every slice then taking exactly 16
        tokens (the crossbar cases of the protocol models)
 
-``workload``, ``egress_reset``, ``egress_reset_last`` and ``one_slice`` end
+``workload``, ``egress_reset`` and ``one_slice`` end
 with four batch starts in a row. The round after them is delivered only if
 every token-store slot and credit came back, which catches a slot that is never
 freed. The plan gives the twelve runs 20 s of CPU together in Verilator. The egress restart
-cases of the protocol models run inside ``egress_reset`` and
-``egress_reset_last``.
+cases of the protocol models run inside ``egress_reset``.
+
+The slice bench ``tdr_slice_tb`` plays the allocator and the crossbar
+scheduler at one slice's own ports, which the top bench cannot reach. Its run
+``cq_stall`` holds ``cq_ready`` low for up to 300 cycles after a walk has
+ended early, under drop and under reroute, while the token is dropped or sent
+and its staging slot is reused, and checks every ``cq`` beat against the
+token's ranked list and every crossbar transfer.
 
 Project scripts cover what sign-off does not measure: scan shift through every
 chain, a four-state Icarus run in which no control output is unknown after

@@ -1,21 +1,19 @@
 Survivors of the top's mutant draw
 ==================================
 
-The top's draw was run again on the current RTL and bench with
-``signoff run signoff/tdr_top.toml --only mutants -j 4 --out build/mutants_top``
-(15 min on four cores):
+The top's draw was run again on the RTL and bench with the candidate store's
+hold of a slot until its entry has left (`Candidate entries after an early
+walk end, and the checks in test mode <slice_cq_release.rst>`_), with
+``make mutants`` (``signoff run signoff/tdr_top.toml --only mutants``, 14 min):
 
 .. code-block:: text
 
-   PASS  mutants      2 of 2 items passed, 895 s
+   PASS  mutants      2 of 2 items passed, 833 s
    all: 93.333 % (at least 85), 28 of 30 caught (2 others proved equivalent, 1 set aside)
-   control: 90 % (at least 70), 18 of 20 caught (0 others proved equivalent)
+   control: 95 % (at least 70), 19 of 20 caught (1 others proved equivalent)
 
-Mutant 99, which holds back the first candidate beat of a token by a cycle,
-was a survivor in `Mutants at the top level <mutants_first.rst>`_. It is now
-caught by ``config_stream``, whose first-grant latency phase reads 21 cycles
-where the interface gives 20 (see `First-grant latency at the ports
-<first_grant_latency.rst>`_). Four mutants survive.
+The new register drew one mutant, and the draw moved around it. Three
+mutants survive.
 
 .. list-table::
    :header-rows: 1
@@ -24,27 +22,40 @@ where the interface gives 20 (see `First-grant latency at the ports
      - draw
      - change
      - outcome
-   * - 31
+   * - 0
      - all
-     - ``u_slice7.u_cand_store``: ``cq_last`` loaded in cycles where no beat is loaded
-     - no change at the ports, proof below
+     - ``u_slice4.u_cand_store``, slot 6: ``sent_q`` inverted
+     - changes only ``cq`` beats after a walk's end, which the allocator
+       discards; caught at the slice by ``cq_stall``
    * - 32
      - all
-     - ``u_slice2.u_egress``: ``last_expert`` resets to 7 instead of 15
-     - changes only the interleave across experts, which the interface leaves free
-   * - 91
-     - control
-     - ``u_xbar``, destination 1: ``picked_valid`` stuck at 1
+     - ``u_slice7.u_cand_store``: ``cq_last`` loaded in cycles where no beat is loaded
      - no change at the ports, proof below
    * - 97
      - control
      - ``u_slice2.u_egress``: ``new_ready`` ignores ``open_full``
      - no change at the ports, proof below
 
-No bench case was added for these. Three cannot change a port, and the fourth
-changes only an order that a test written from the interface must accept.
+Mutant 0
+--------
 
-Mutant 31
+``sent_q`` holds a staging slot until the token's ``cq`` entry has left. With
+it inverted, the slot can be released while the entry still waits, and a later
+token's list can then reach the waiting beats. Those beats come after the
+walk's end, and the allocator discards them, so the top's ports cannot show
+the change and the top bench has no way to catch it. The slice bench
+``tdr_slice_tb`` reads the ``cq`` port itself. Its run ``cq_stall`` was run by
+hand on two copies of the candidate store with ``sent_q`` inverted in every
+slot, at its output and at its input:
+
+.. code-block:: text
+
+   output inverted: cq entries checked 17 of 26, transfers checked 1, BENCH FAIL (22 errors)
+   input inverted:  cq entries checked 26 of 26, transfers checked 12, BENCH FAIL (14 errors)
+
+The slice's own draw runs that bench beside the top bench.
+
+Mutant 32
 ---------
 
 The mutant loads ``cq_last`` with ``beat_last`` whenever ``cq_advance`` is
@@ -67,8 +78,11 @@ with ``in_valid`` being ``cq_valid``. The top never reads the differing value.
 ``make cq-last-proof`` checks the first part with SymbiYosys. It puts the
 mutated register beside the original in a copy of ``tdr_cand_store`` (which
 reads ``cq_last`` nowhere), drops the store's own checks so that every input
-is free, and proves by k-induction that the two match whenever ``cq_valid`` is
-high after the first reset. The same run must fail the claim that they match
+but ``test_mode`` is free, and proves by k-induction that the two match
+whenever ``cq_valid`` is high after the first reset in the func mode. Since
+the checks disarm in test mode, ``test_mode`` is held at 0: left free, the
+induction starts in test mode with the two apart and leaves it between clock
+edges (``while_valid: UNKNOWN``). The same run must fail the claim that they match
 in every cycle, which it does at step 3:
 
 .. code-block:: text
@@ -76,32 +90,6 @@ in every cycle, which it does at step 3:
    cq_last proof: while_valid: PASS
    cq_last proof: every_cycle: FAIL
    cq_last proof: PASS
-
-Mutant 91
----------
-
-With ``picked_valid`` at 1, destination 1 drives ``xd_valid`` with ``active``
-alone and ends ``active`` on ``picked[FLIT_BITS-1]`` alone. The outputs can
-therefore differ only in a cycle where ``active`` is high while the selected
-source's ``source_valid`` is low. That cycle never occurs:
-
-* A grant decided in cycle g sets ``dest_count`` to 31 and leaves the
-  scheduler's output register, so ``xs_gnt_valid`` is high at the slice in
-  cycle g + 1.
-* The slice's crossbar source sets ``grant_valid`` in g + 2 and reads staging
-  in g + 2 to g + 33 with nothing that can hold it (the read has priority
-  over ingress writes). Its ``xs_valid`` is high in g + 4 to g + 35, which is
-  the interface's rule of flit 0 in cycle c + 3 and 31 more in a row.
-* The crossbar's input register holds the flits in g + 5 to g + 36.
-* ``select_load`` is high when ``dest_count`` is 28, in cycle g + 4, so
-  ``active`` is high from g + 5. It falls after the flit with ``last`` in
-  g + 36, unless a new grant loads the select on that same edge. A
-  destination is granted again no earlier than g + 32, whose flits follow
-  from g + 37.
-
-So ``active`` is high exactly while the selected source has a flit in the
-input register. The RTL assertion ``transfer_never_stalls`` states the same
-property, and it holds in every bench run.
 
 Mutant 97
 ---------
@@ -130,56 +118,22 @@ descriptor's last pair. Counting in whole numbers:
 ``write_ptr`` and ``retire_ptr`` to ``read_sync_ptr`` and makes every open
 descriptor wait for replay.
 
-Mutant 32
----------
-
-``last_expert`` is read only to pick the next expert queue, as the first
-ready queue after it. After ``rst_core_n`` the first fetch normally meets a
-single ready queue, because appends come one per cycle and a fetch starts in
-the cycle after the first one. It can meet two only when an egress reset's
-request reaches the core side in that cycle and holds the fetch back for the
-cycle of its rewind. If one of the two ready experts is below local expert 8
-and the other is not, the mutant serves the upper one first and the original
-the lower one. From that fetch on both keep the same round robin.
-
-The interface gives the order inside one expert's queue and delivery of every
-descriptor exactly once, and it leaves the interleave across experts free
-(section "Egress packets"). A test that held the mutant to the original's
-choice would check something the interface does not state, so this survivor
-stays. A start of the round robin after reset could be specified if the
-expert engines need it.
-
 Port traces
 -----------
 
-As a check on the proofs, each survivor was run through the twelve bench runs
-beside the unmutated design, and every top output was compared at every edge
-of its clock. The bench was copied to the build folder with a 64-bit hash of
-``igN_ready`` and ``scan_out`` at each ``clk_core`` edge and of ``egN_valid``,
-``egN_last`` and ``egN_data`` at each ``clk_egress`` edge. It was built with
-the tool's own command against the tool's mutated netlist of this draw, and
-each mutant was selected with ``+signoff_mutant``. The copy is not committed.
-
-.. list-table::
-   :header-rows: 1
-
-   * - mutant
-     - runs with every port identical
-   * - 31
-     - 12 of 12
-   * - 32
-     - 12 of 12
-   * - 91
-     - 12 of 12
-   * - 97
-     - 12 of 12
-
-Mutant 32 changes nothing in these runs, because none of them places an
-egress reset in the one cycle before the first fetch after ``rst_core_n``.
+As a check on the proofs, the survivors of the draw before the candidate
+store's change (mutants 31, 32, 91 and 97 of that draw; 31 and 97 are 32 and
+97 here) were run through the twelve bench runs beside the unmutated design,
+and every top output was compared at every edge of its clock, 12 of 12 runs
+identical for each. The bench copy hashed ``igN_ready`` and ``scan_out`` at
+each ``clk_core`` edge and ``egN_valid``, ``egN_last`` and ``egN_data`` at
+each ``clk_egress`` edge, built with the tool's own command against the tool's
+mutated netlist. The copy is not committed, and the traces were not repeated
+on this draw.
 
 What was not done
 -----------------
 
-Apart from the first part of mutant 31, the proofs above are reasoned from the
+Apart from the first part of mutant 32, the proofs above are reasoned from the
 RTL and were not run through a formal tool. The port traces are a check on
-them, limited to the twelve runs, and not a proof. No RTL was changed.
+them, limited to the twelve runs, and not a proof.

@@ -12,7 +12,7 @@ SLICE_UNITS = ["tdr_ingress", "tdr_topk", "tdr_staging", "tdr_cand_store", "tdr_
 TOP_UNITS = ["tdr_alloc_queue", "tdr_alloc", "tdr_xbar_sched", "tdr_xbar", "tdr_top"]
 BENCH = ["tdr_tb_pkg", "tdr_tb_ingress", "tdr_tb_egress", "tdr_tb_reset_track", "tdr_tb"]
 RUNS = ["workload", "stress", "capacity", "config_stream", "backpressure",
-        "core_reset", "egress_reset", "egress_reset_last", "malformed", "one_slice", "batch_mix",
+        "core_reset", "scan_checks", "egress_reset", "malformed", "one_slice", "batch_mix",
         "xbar_replay"]
 
 

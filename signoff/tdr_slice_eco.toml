@@ -151,3 +151,11 @@ reason = "egress reset port into its synchronizer"
 scheme = "static"
 from = ["slice_id"]
 reason = "tied to the slice's number at the top and never changes"
+
+# SLICE BENCH
+# Plays the allocator at the slice's cq and gr ports, which the top bench cannot reach, to hold
+# each cq beat to its token's list while cq_ready stalls after a walk has ended.
+[[extra_bench]]
+top = "tdr_slice_tb"
+files = ["tb/tdr_tb_pkg.sv", "tb/tdr_tb_ingress.sv", "tb/tdr_tb_reset_track.sv", "tb/tdr_slice_tb.sv"]
+plusargs = ["+test=cq_stall"]

@@ -11,6 +11,8 @@ module tdr_tb;
   logic rst_core_n = 1'b0;
   logic rst_egress_n = 1'b0;
   logic test_mode = 1'b0;
+  logic scan_en = 1'b0;
+  logic [3:0] scan_in = 4'b0;
 
   // PORTS
   logic             ig_valid [PORTS];
@@ -73,9 +75,9 @@ module tdr_tb;
     .clk_egress   (clk_egress),
     .rst_core_n   (rst_core_n),
     .rst_egress_n (rst_egress_n),
-    .scan_en      (1'b0),
+    .scan_en      (scan_en),
     .test_mode    (test_mode),
-    .scan_in      (4'b0),
+    .scan_in      (scan_in),
     .scan_out     (scan_out),
     .ig0_valid (ig_valid[0]),
     .ig0_ready (ig_ready[0]),
@@ -1137,7 +1139,89 @@ module tdr_tb;
     drain();
   endtask
 
+  // SCAN AND TEST MODE
+  localparam real SHIFT_PERIOD = 10.0;  // both clocks while scan_en is high
+  localparam int  SHIFT_CYCLES = 400;
+
+  // Saturated traffic is cut by test mode, first with scan_en low while the ports transfer, then by shift at the scan
+  // clock with random chain data, then by scan_en low again with flits offered. The design's own checks stay on
+  // throughout, while the egress monitors and the scoreboard rest. Back in func mode both resets are applied, and a
+  // short stretch of traffic is checked as usual.
+  task automatic test_scan_checks();
+    real core_period;
+    real egress_period;
+
+    state.phase_begin();
+    for (int r = 0; r < 12; r++)
+      for (int p = 0; p < PORTS; p++)
+        put_mixed_token();
+    start_traffic(60000.0);
+    repeat (1000) @(posedge clk_core);
+    #0.301;
+    if (state.received == 0)
+      state.report_error("no packet delivered before test mode");
+    $display("test mode entered at %s after %0d packets", state.now_text(), state.received);
+
+    // TEST MODE WITH PORTS BUSY
+    state.eg_paused = 1'b1;
+    test_mode = 1'b1;
+    repeat (200) @(posedge clk_core);
+    #0.301;
+
+    // SHIFT
+    state.ingress_stopped = 1'b1;
+    core_period = period_core;
+    egress_period = period_egress;
+    period_core = SHIFT_PERIOD;
+    period_egress = SHIFT_PERIOD;
+    repeat (4) @(posedge clk_core);
+    #0.301;
+    scan_en = 1'b1;
+    repeat (SHIFT_CYCLES) begin
+      scan_in = 4'($urandom);
+      @(posedge clk_core);
+      #0.301;
+    end
+    scan_en = 1'b0;
+    repeat (4) @(posedge clk_core);
+    #0.301;
+
+    // TEST MODE AT SPEED, FLITS OFFERED
+    period_core = core_period;
+    period_egress = egress_period;
+    state.ingress_stopped = 1'b0;
+    repeat (100) @(posedge clk_core);
+    #0.301;
+
+    // FUNC MODE, THEN BOTH RESETS
+    test_mode = 1'b0;
+    repeat (8) @(posedge clk_core);
+    #0.301;
+    rst_core_n = 1'b0;
+    rst_egress_n = 1'b0;
+    $display("resets applied in func mode at %s", state.now_text());
+    state.phase_begin();
+    for (int r = 0; r < 3; r++)
+      for (int p = 0; p < PORTS; p++)
+        put_mixed_token();
+    state.install_restart();
+
+    // the monitors start again with the egress side in reset
+    @(posedge clk_egress iff egress_closed);
+    #0.101;
+    state.clear_expectations();
+    state.install_expectations();
+    state.eg_paused = 1'b0;
+
+    repeat (24) @(posedge clk_core);
+    #0.301;
+    rst_core_n = 1'b1;
+    rst_egress_n = 1'b1;
+    drain();
+  endtask
+
   task automatic test_egress_reset();
+    int start;
     state.phase_begin();
     for (int r = 0; r < 20; r++)
       for (int p = 0; p < PORTS; p++) begin
@@ -1161,24 +1245,23 @@ module tdr_tb;
     drain();
     cycle_batches();
     drain();
-  endtask
 
-  task automatic test_egress_reset_last();
-    state.phase_begin();
+    // LAST FLIT AROUND THE RESET
+    start = state.received;
     for (int r = 0; r < 16; r++)
       for (int p = 0; p < PORTS; p++) begin
         fill_top8();
         state.put_token(scores);
       end
-    start_traffic(80000.0);
+    install_built();
     for (int offset = 0; offset <= 4; offset++) begin
-      wait_received(60 + 120 * offset);
+      wait_received(start + 60 + 120 * offset);
       egress_reset_at_last(offset);
     end
 
     // the same with packets flowing back to back
     for (int lag = 0; lag <= 2; lag++) begin
-      wait_received(640 + 100 * lag);
+      wait_received(start + 640 + 100 * lag);
       egress_reset_after_last(lag);
     end
     drain();
@@ -1471,8 +1554,8 @@ module tdr_tb;
       "config_stream":     test_config_stream();
       "backpressure":      test_backpressure();
       "core_reset":        test_core_reset();
+      "scan_checks":       test_scan_checks();
       "egress_reset":      test_egress_reset();
-      "egress_reset_last": test_egress_reset_last();
       "malformed":         test_malformed();
       "one_slice":         test_one_slice();
       "batch_mix":         test_batch_mix();

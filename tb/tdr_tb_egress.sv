@@ -29,7 +29,10 @@ module tdr_tb_egress #(
   end
 
   always @(posedge clk) begin
-    if (closed) begin
+    if (state.eg_paused) begin
+      state.eg_count[PORT] = 0;
+      offered = 1'b0;
+    end else if (closed) begin
       if (armed && valid)
         state.report_error($sformatf("eg%0d_valid high while the egress is in reset", PORT));
       armed = 1'b1;

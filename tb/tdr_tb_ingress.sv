@@ -47,7 +47,7 @@ module tdr_tb_ingress #(
     end
 
     // A flit held across a core reset is withdrawn here, and the new stream starts in the first cycle after
-    hold = valid && !taken;
+    hold = valid && !taken && !state.ingress_stopped;
     first_access = 1'b0;
     if (reopening) begin
       first_access = 1'b1;
@@ -63,7 +63,7 @@ module tdr_tb_ingress #(
     // next flit
     if (hold) begin
       valid <= 1'b1;
-    end else if (armed && (!closed || reopening) && state.stream[PORT].size() != 0
+    end else if (armed && (!closed || reopening) && !state.ingress_stopped && state.stream[PORT].size() != 0
                  && (first_access || $urandom_range(99) >= state.ingress_gap_percent)) begin
       valid <= 1'b1;
       data <= state.stream[PORT][0][127:0];

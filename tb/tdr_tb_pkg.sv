@@ -45,6 +45,7 @@ package tdr_tb_pkg;
     bit    ingress_in_packet [PORTS];  // presented flit is not the first of its packet
     int    ingress_gap_percent = 0;
     int    ingress_packets = 0;
+    bit    ingress_stopped = 1'b0;     // no flit is offered during scan shift
     real   last_ingress_time = 0.0;
     int    port_flits [PORTS];         // flits taken on each port
     real   port_time [PORTS];          // edge of the last of them
@@ -57,6 +58,7 @@ package tdr_tb_pkg;
     int eg_packets [PORTS];            // complete packets seen
     int eg_cut_packets = 0;
     bit eg_data_free = 1'b0;           // test mode: a waiting flit keeps eg_valid but not its data
+    bit eg_paused = 1'b0;              // test mode: egress flits are neither judged nor recorded
     bit eg_resuming [PORTS];           // the next flit taken must start a packet
     bit eg_resend_due [PORTS];         // and it must be the descriptor flit below
     logic [127:0] eg_resend_head [PORTS];

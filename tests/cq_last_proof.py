@@ -10,7 +10,7 @@ ROOT = pathlib.Path(__file__).resolve().parent.parent
 CAND_DEPTH = 10
 
 # The mutated copy of cq_last loads on every cq_advance, also when no beat is loaded (the top's
-# mutant 31). It sits beside the original register in a copy of the candidate store, so both
+# mutant 32). It sits beside the original register in a copy of the candidate store, so both
 # see the same state, and the property compares them.
 SHADOW = """
   // MUTATED CQ_LAST
@@ -23,7 +23,10 @@ SHADOW = """
       cq_last_mutated <= beat_last;
   end
 
+  // The claim is for the func mode. The checks disarm in test mode, and with test_mode free
+  // the induction could start in test mode with the registers apart and leave it between edges.
   always_comb begin
+    func_mode: assume (!test_mode);
     if (checks_armed && {condition})
       cq_last_matches: assert (cq_last_mutated == cq_last);
   end

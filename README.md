@@ -116,7 +116,7 @@ not signed off either.
 
 The test command is `make check` (what `.ci/run` runs). It runs the reference
 model's tests, the design files, the four-state reset run and its fault case,
-the bench at both levels, the mutants and coverage through `signoff`, the slice flow
+the bench at both levels, the slice bench's `cq_stall` run (`make cq-stall`, Verilator), the mutants and coverage through `signoff`, the slice flow
 through placement, `signoff --early` on both levels, and the floorplan rule
 check with its fault cases (a turned SRAM, an SLVT share of 26% and a core cut
 to 54% utilization). CI runs it as `make --jobs=6 --output-sync=target check`,
