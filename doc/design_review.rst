@@ -295,9 +295,10 @@ measured floorplan and delays. The review found items 19 to 21.
        the top grid drawn to 2.4% at the first closure.
      - ``ir`` in the top's sign-off at both closures
 
-Run status of items 19 to 21: the slice clock check on slice run 33 passes
-``clk_core`` (188.7 to 222.4 ps) and fails ``clk_egress`` (137.6 ps against
-110 ps), which stays open. Flat timing of top run 41, on slice run 39, reads
+Run status of items 19 to 21: the slice clock check on slice run 42 passes
+``clk_core`` (193.8 to 227.8 ps) and fails ``clk_egress`` (137.1 ps against
+110 ps), which stays open. Flat timing of top run 41, on slice run 39 of the
+RTL before the candidate store's change, reads
 554.4 ps of ``clk_core`` insertion and 86.4 ps of skew at SS (limits 595 and
 100), with the trunk and H-tree routed on M6 and M7; run 34 read 559.9 and
 107.2 ps before the spread repair of the allocator's count gate groups.

@@ -295,11 +295,13 @@ Open items
 
 These hold for the first closure as it stands:
 
-* The slice is signed off (slice run 33, the first closure rebuilt from the
-  committed files, SIGNOFF PASS, and run 39, the same build again), and so is
-  its ECO for the late kit update (runs 35 and 40). Its ``clk_egress`` tree
-  reaches the egress registers in 137.6 ps at SS against the 110 ps of the
-  clock plan, and the top's egress budget must carry the difference.
+* The slice of the current RTL is run 42, and its ECO for the late kit
+  update run 43. Both route clean, and neither has a sign-off verdict yet. Its ``clk_egress`` tree reaches
+  the egress registers in 137.1 ps at SS against the 110 ps of the clock
+  plan, and the top's egress budget must carry the difference.
+* The top has not been built on slice run 42. The figures below are of top
+  runs 41 and 38, built on the slice of the RTL before the candidate store
+  held a slot until its ``cq`` entry had left.
 * The top is not signed off. Run 41, on slice run 39, passes flat timing at
   SS and FF inside the die, with 554.4 ps of ``clk_core`` insertion and
   86.4 ps of skew at SS (limits 595 and 100). Its sign-off passes routing,
@@ -313,7 +315,8 @@ These hold for the first closure as it stands:
   ``eg*_ready`` hold at FF by 40.0 ps and has no full sign-off. It has not
   been built on run 41.
 * The views listed above were built by ``make views`` from slice run 33 and
-  top run 37, the first closure.
+  top run 37, of the RTL before that change. Of run 42 only the slice's pin
+  table below has been built.
 
 Slice pin order
 ---------------

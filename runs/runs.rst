@@ -429,3 +429,23 @@ is built. Area is standard cells plus macros.
      - 0 router markers after the functional session's route; no fresh check marker
      - 30,539 top cells plus 8 slices
      - `Repair on the routed, extracted levels <top_route_eco.rst>`_
+   * - 42
+     - slice
+     - RTL with the candidate store's hold of a slot until its entry has left, to GDS; slew repair on 3 nets; full sign-off: 26 checks pass, run not ended (mutant draw running; passes alone)
+     - +7.1 extracted at SS
+     - 0.0
+     - +4.1 at FF
+     - not reported
+     - 0 router markers (3 from iteration 8 to 26 of the route)
+     - 58% utilization, 40,385 cells
+     - `Candidate entries after an early walk end <slice_cq_release.rst>`_
+   * - 43
+     - slice
+     - ECO for the late kit update on run 42: 17 banned instances replaced, 124 cells added, 19 resized; full sign-off: 22 checks pass, run not ended
+     - +7.5 (variant extraction)
+     - 0.0
+     - +4.4 at FF (variant extraction)
+     - not reported (incremental global route)
+     - 0 router markers
+     - 0 banned instances in 311,276
+     - `Candidate entries after an early walk end <slice_cq_release.rst>`_

@@ -74,3 +74,83 @@ synthesis, so ``scan_checks`` in RTL is test mode with the clock gates open at
 netlist, which carry no assertions and show only that the block works again
 after the reset. The checks are off for the whole of test mode, so they would
 not catch a fault that arises there.
+
+Layout of the slice, runs 42 and 43
+-----------------------------------
+
+The slice was built again from a clean build folder on the new RTL, with
+the same scripts and thread counts as runs 39 and 40: ``make final-slice``,
+then ``make eco-slice`` on its result. Detailed routing ran beside the bench,
+mutant and coverage runs of the change, so its times are not comparable with
+run 39's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run 39 (RTL before)
+     - run 42
+   * - final, extracted SS setup
+     - +9.9 ps
+     - +7.1 ps
+   * - final, extracted FF hold
+     - +5.1 ps
+     - +4.1 ps
+   * - hold buffers
+     - 5,077
+     - 4,954
+   * - detailed route
+     - 0 markers, 1,261 s
+     - 0 markers, 3,039 s (3 markers from iteration 8 to 26)
+   * - slew repair on the routed extraction
+     - 24 buffers on 8 nets
+     - 10 buffers on 3 nets, routed again in 1,967 s, worst load pin 308.2 ps before
+   * - ``clk_core`` at SS (``make slice-clock-check``)
+     - 188.7 to 222.4 ps
+     - 193.8 to 227.8 ps, spread 34.0 ps
+   * - ``clk_egress`` at SS
+     - 137.6 ps
+     - 137.1 ps (limit 110 ps, signoff/pending)
+
+The pins keep their order, sides and layers. Their positions along the north
+and south edges moved by 48 to 96 nm, so the committed pin table was written
+again from run 42 (``make views``). ``make floorplan-check-final`` holds on
+run 42 (SLVT 2.5% of 40,385 cells, 10,473 scan flops).
+
+Run 43, the late kit update on run 42: 2 lowest-drive SLVT cells and 15 AOI
+or OAI gates of five or more inputs replaced, 124 cells added, 19 resized,
+2 moved (the egress hub and ``u_egress.eg_data[13]``, the two entries of the
+frozen list it wrote), 323 nets given new guides, routed to 0 markers. On the
+variant's extraction: SS setup +7.5 ps, FF hold +4.4 ps, no slew, capacitance
+or fanout violation. ``make banned-check`` finds no banned instance in the
+slice's ECO database (311,276 instances) and fails on the top's, which does
+not exist yet.
+
+``signoff run signoff/tdr_slice.toml -j 2 --record`` on run 42 (commit
+2f36f0f) had passed 26 checks after 11,771 s, beside the slice ECO's
+sign-off and the top's route: lock, rebuilt, size, structure, design,
+crossings, equiv, placement, LVS, grid, electrical, parasitics, corners,
+slack, bench, routing, coverage, power, macros, constrained, clocks,
+exceptions, sdc, IR (0.37% on VDD, 0.46% on VSS), DRC and gatesim (24 of 24).
+Its mutant draw was still running when this record was written, so the run
+has no verdict. The same draw run alone (``signoff run
+signoff/tdr_slice.toml --only mutants -j 8``, 680 s) passes:
+
+.. code-block:: text
+
+   all 90 % (at least 85), 27 of 30 caught (1 others proved equivalent)
+   control 75 % (at least 70), 15 of 20 caught (0 others proved equivalent)
+
+``signoff run signoff/tdr_slice_eco.toml -j 2 --record`` on run 43 (commit
+9351310) had passed 22 checks, frozen (5 of 5), routing, slack, bench and
+coverage among them, and was still running.
+
+Top
+---
+
+``make final-top`` on slice run 42 (run 44) placed and built the tree and
+global route, and its detailed route stopped after iteration 12 as set, with
+15 router markers (run 41: 16), in 5,926 s beside both slice sign-offs. Its
+sessions on the extraction had not finished when this record was written, so
+the top has no final database, flat timing or sign-off on the current RTL,
+and its ECO has not been built.

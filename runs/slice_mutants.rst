@@ -304,3 +304,9 @@ traces above are a check on them, not a proof. The five
 survivors that change an order or a time the interface leaves free (the top's
 32, the slice's 5, 18, 101 and 102) stay as survivors within the bars. Each of
 them would need a rule in the interface before a test could catch it.
+
+On the RTL with the candidate store's hold of a slot until its entry has left,
+and with the slice bench ``tdr_slice_tb`` beside the top bench, ``signoff run
+signoff/tdr_slice.toml --only mutants -j 8`` (680 s) passes with 27 of 30 and
+15 of 20, and the survivors are the eight above (5, 8, 18, 97, 98, 101, 102
+and 103).

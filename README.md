@@ -11,58 +11,53 @@ the allocator and the crossbar in a spine between two rows of slices.
 
 ![Top run 37: two rows of four slices around the spine, with the port margins at the die edges](runs/top_final.png)
 
-The design is not signed off at the top. The slice is: its first closure,
-built again from the committed files on a new machine (run 33, with a slew
-repair stage on the routed extraction that this rebuild needed), ends SIGNOFF
-PASS in `signoff run signoff/tdr_slice.toml` (29 checks, SS setup +9.9 ps, FF
-hold +5.1 ps, IR 0.37% and 0.41%, DRC clean, 31.2 mW; runs/slice_rebuild.rst).
-Run 27 was the first closure before it. The late kit update applied to run 33
-by ECO (run 35, `make eco-slice`) replaces its 13 banned instances, routes
-clean and ends SIGNOFF PASS in `signoff run signoff/tdr_slice_eco.toml`
-(runs/slice_rebuild.rst, runs/slice_eco.rst for the stage). Built once more
-from a clean build folder on another machine, both repeated exactly (runs 39
-and 40), and both sign-offs passed again with `--record`. The RTL is frozen with
-the slice outline (runs/rtl_freeze.rst); one change since, the scan chains'
-order through the slices at the top, came from run 19's flat timing.
+The design is not signed off. The RTL now holds a staging slot until the
+slot's `cq` entry has left, and its checks disarm in test mode
+(runs/slice_cq_release.rst), so both levels are being laid out and signed off
+again. The slice's first closure on it (run 42, `make final-slice`) routes
+clean with SS setup +7.1 ps and FF hold +4.1 ps. Its full `signoff run
+signoff/tdr_slice.toml --record` had passed 26 checks (DRC, LVS, slack,
+gatesim 24 of 24, IR 0.37% and 0.46% among them) and was still running its
+mutant draw when this state was recorded, so it has no verdict yet; the same
+draw run alone (`--only mutants`) passes, 27 of 30 and 15 of 20. The late kit
+update applied to it by ECO (run 43, `make eco-slice`) replaces its 17 banned
+instances and routes clean (SS setup +7.5 ps, FF hold +4.4 ps on the
+variant's extraction, no banned instance); its full `signoff run
+signoff/tdr_slice_eco.toml` had passed 22 checks and was still running. The
+slice of the RTL before (runs 39 and 40) ended SIGNOFF PASS in both. The RTL is frozen with the slice outline
+(runs/rtl_freeze.rst); the scan chains' order through the slices at the top
+and those two mends changed it since.
 
-The slice's `clk_core` tree meets the plan (188.7 to 222.4 ps at SS against
-240 ps and 40 ps of spread, run 33). Its `clk_egress` tree does not: 137.6 ps
-against 110 ps (run 33; 159.2 ps in run 27), after three topologies were tried, because the clock pin sits
-on the spine side and the egress logic on the outer edge
+The slice's `clk_core` tree meets the plan (193.8 to 227.8 ps at SS against
+240 ps and 40 ps of spread, run 42). Its `clk_egress` tree does not: 137.1 ps
+against 110 ps (run 42), after three topologies were tried, because the clock
+pin sits on the spine side and the egress logic on the outer edge
 (runs/slice_clock_tree.rst, signoff/pending).
 
-The top was built on the first closure's slice in runs 30, 31 and 32
-(runs/top_route_markers.rst, runs/top_route_eco.rst), on slice run 33 as run
-34, and again from run 34's shift session as run 37, whose functional route
-session also brings the allocator's count gate groups at the ends of the
-top's clock spread back in (runs/top_route_eco.rst). The routed database goes
-through sessions on its own extraction at SS, TT and FF: clock pin slew,
-shift hold, and the functional repair, each routing its changes. Flat timing
-of both extracted levels on run 37 passes setup and hold at SS and FF, with
-`clk_core` insertion 554.4 ps against 595 and skew 86.2 ps against 100 (run
-34: 559.9 and 107.2 ps). The full `signoff run signoff/tdr_top.toml --record`
-on run 37 ends SIGNOFF FAIL with 24 checks passing, LVS among them: slack is
-open only on `eg*_ready` hold into the far columns' slices at FF (-21.7 ps,
-4 endpoints in each mode), which is the limit of the top (the egress trunk is
-clocked about as late at FF as at SS, since its delay is mostly wire, while a
-delay cell on the port net costs 2.6 times at SS what it gives at FF), and
-`sdc` on its 'tool:' row; routing fails on 2 M6 spacing markers between trunk
-nets and two gate output nets that the spread repair routed again; DRC has
-no marker beyond the stock blocks' classes; levels failed because the
-slice's report was not where the configuration looks; run again with it
-there, power, IR and levels pass (268.3 mW, IR 2.28% on VDD and 2.22% on
-VSS).
+The top has not yet been built to GDS on slice run 42. Run 44 (`make
+final-top` on it) had routed, with 15 router markers after iteration 12 as in
+run 41, and was in its clock session on the extraction when this state was
+recorded. Every
+top figure below is therefore of run 41, the top built on slice run 39 of the
+RTL before the candidate store's change, and of run 38, its ECO on run 37.
+The top's own RTL changed only in its checks, which synthesis drops; the
+slice gains one register per staging slot.
 
-Run 41 is the top built again from a clean build folder on slice run 39, with
-the spread repair's Vt swaps ahead of the incremental global route, so that
-the swapped gates' nets keep their wires, and the router's checker run afresh
-beside the repair's nets after the route. Its timing repeats run 37 (flat
-`clk_core` insertion 554.4 ps and skew 86.4 ps at SS). Its full `signoff run
-signoff/tdr_top.toml --record` passes 26 checks, routing and DRC among them
-with no marker; slack and `sdc` are open on their pending rows (the
-`eg*_ready` FF hold, -21.7 ps, and the 'tool:' row), and routing failed only
-on its own pending row, which had nothing left to fail and is removed. The
-first closure's top therefore stands at those two open items.
+Run 41 goes through sessions on its own extraction at SS, TT and FF after the
+route: clock pin slew, shift hold, and the functional repair, each routing
+its changes; the functional session also brings the allocator's count gate
+groups at the ends of the top's clock spread back in, with their Vt swaps
+ahead of the incremental global route, and runs the router's checker afresh
+beside the repaired nets (runs/top_route_eco.rst). Flat timing of both
+extracted levels passes setup and hold at SS and FF, with `clk_core`
+insertion 554.4 ps against 595 and skew 86.4 ps against 100. Its full
+`signoff run signoff/tdr_top.toml --record` passes 26 checks, routing, DRC,
+LVS and IR (2.28% on VDD, 2.22% on VSS at 268.3 mW) among them; slack is open
+on `eg*_ready` hold into the far columns' slices at FF (-21.7 ps, 4 endpoints
+in each mode), which is the limit of the top (the egress trunk is clocked
+about as late at FF as at SS, since its delay is mostly wire, while a delay
+cell on the port net costs 2.6 times at SS what it gives at FF), and `sdc` on
+its 'tool:' row.
 
 The late kit update applied to run 37 by ECO (run 38, `make eco-top`)
 replaces 2,124 banned instances, routes to 0 router markers (the router's
@@ -75,34 +70,36 @@ not signed off either.
 
 ## Targets and results
 
+Top figures are of runs 37, 38 and 41, on the RTL before the candidate store's change.
+
 | target | limit | result | run |
 | --- | --- | --- | --- |
-| function, bench runs | all pass | 12 of 12 pass at both levels | `make bench` |
+| function, bench runs | all pass | 12 of 12 pass at both levels (`scan_checks` among them); slice bench `cq_stall` passes | `make bench`, `make cq-stall` |
 | throughput, workload spread evenly (each 16 tokens cover the 128 experts once) | at most 32 cycles per token | 29.609 (seeds 1 to 8: 29.556 to 29.790) | `make bench` (`bench_cycles_per_token`), runs/workload_spread.rst |
 | throughput, random-uniform stress draw | reported, not a target | 30.978 (seed 1); seeds 1 to 8: 30.825 to 32.107, seeds 4 and 8 over 32 | `bench +test=stress`, runs/workload_spread.rst |
-| gate-level simulation, slice netlists | all runs pass | 24 of 24 (synthesized and final netlists) | slice `signoff --only gatesim` |
+| gate-level simulation, slice netlists | all runs pass | 24 of 24 (synthesized and final netlists, run 42) | slice `signoff`, run 42 |
 | gate-level simulation, top netlists | all runs pass | 24 of 24 on run 30's netlists with the bench's assertions started after the reset synchronizers fill (12 of 24 before: a synchronizer powered up with one spurious reset edge armed a slice's checks at 3 ns) | top `signoff --only gatesim`, run 30 |
 | equivalence, final netlists to synthesis and RTL | proved | pass at both levels (top: 6 of 6, run 30) | `signoff` checks `equiv`, `rtl` |
-| mutants, top draw | 26 of 30, 14 of 20 in control | 28 of 30; 18 of 20 in control | `make mutants`, runs/top_mutants.rst |
-| mutants, slice draw | 26 of 30, 14 of 20 in control | 27 of 30; 15 of 20 in control | slice `signoff --only mutants`, runs/slice_mutants.rst |
+| mutants, top draw | 26 of 30, 14 of 20 in control | 28 of 30; 19 of 20 in control | `make mutants`, runs/top_mutants.rst |
+| mutants, slice draw | 26 of 30, 14 of 20 in control | 27 of 30; 15 of 20 in control (current RTL, with the slice bench) | slice `signoff --only mutants`, runs/slice_mutants.rst |
 | slice cells | about 22,000 (ceiling 44,000) | 34,490 at `CAND_DEPTH` 10 | slice synthesis, runs/slice_first_synthesis.rst |
 | top cells | about 18,000 (ceiling 36,000) | 21,980 plus 8 slices | top synthesis, runs/top_trial_placement.rst |
-| slice sign-off in full | SIGNOFF PASS | SIGNOFF PASS, 29 checks (run 33; run 27 before it) | slice `signoff --record`, runs/slice_rebuild.rst |
-| slice ECO for the late kit update | SIGNOFF PASS, no banned instance | SIGNOFF PASS, 30 checks (run 35 on run 33), 0 banned instances in 311,647, setup +7.0 ps, hold +11.7 ps, 31.4 mW; run 29 on run 27 passed 29 | `make eco-slice`, `make banned-check`, `signoff run signoff/tdr_slice_eco.toml` |
+| slice sign-off in full | SIGNOFF PASS | run 42: 26 checks pass, the run had not ended (mutant draw running; passes alone); runs 33 and 39 of the RTL before: SIGNOFF PASS, 29 checks | slice `signoff --record`, runs/slice_cq_release.rst |
+| slice ECO for the late kit update | SIGNOFF PASS, no banned instance | run 43 on run 42: 0 banned instances in 311,276, SS setup +7.5 ps, FF hold +4.4 ps (variant extraction), 22 sign-off checks pass, the run had not ended; runs 35 and 40 of the RTL before: SIGNOFF PASS | `make eco-slice`, `make banned-check`, `signoff run signoff/tdr_slice_eco.toml` |
 | top ECO for the late kit update | SIGNOFF PASS, no banned instance | run 38 on run 37: 0 banned instances in 1,937,146; SS setup +5.1 ps, FF hold -40.0 ps on `eg*_ready`, no slew pin, 0 router markers; flat timing at SS: setup +5.3 ps, hold +14.5 ps, `clk_core` insertion 575.3 ps and skew 90.0 ps; `signoff --only`: size, frozen, structure, power (270.8 mW), electrical, clocks, levels and IR (2.37% VDD, 2.31% VSS) pass, slack fails on that hold; full sign-off not run | `make eco-top`, `make banned-check`, `make flat-timing-eco`, runs/top_route_eco.rst |
-| slice setup, extracted, SS | no violation | +9.9 ps (run 33, sign-off) | slice `signoff` |
-| slice hold, extracted, SS and FF | no violation | +5.1 ps at FF (run 33, sign-off) | slice `signoff` |
-| slice routing and DRC | no violation | 0 router violations, DRC and LVS pass (run 33) | slice `signoff` |
-| slice IR drop | at most 0.5% | 0.37% VDD, 0.41% VSS at 31.2 mW (run 33) | slice `signoff` |
-| clk_core insertion inside the slice | at most 240 ps, 40 ps spread | 188.7 to 222.4 ps at SS, spread 33.7 ps (run 33, extracted) | `make slice-clock-check` |
-| clk_egress insertion inside the slice | at most 110 ps | 137.6 ps at SS (run 33); 159.2 ps in run 27 | `make slice-clock-check`, runs/slice_clock_tree.rst |
+| slice setup, extracted, SS | no violation | +7.1 ps (run 42, final stage; sign-off slack passes) | slice `signoff` |
+| slice hold, extracted, SS and FF | no violation | +4.1 ps at FF (run 42, final stage; sign-off slack passes) | slice `signoff` |
+| slice routing and DRC | no violation | 0 router violations, routing, DRC and LVS pass (run 42) | slice `signoff` |
+| slice IR drop | at most 0.5% | 0.37% VDD, 0.46% VSS (run 42) | slice `signoff` |
+| clk_core insertion inside the slice | at most 240 ps, 40 ps spread | 193.8 to 227.8 ps at SS, spread 34.0 ps (run 42, extracted) | `make slice-clock-check` |
+| clk_egress insertion inside the slice | at most 110 ps | 137.1 ps at SS (run 42); 159.2 ps in run 27 | `make slice-clock-check`, runs/slice_clock_tree.rst |
 | clk_core insertion, top port to every register | at most 595 ps | 554.4 ps at SS (runs 37 and 41, flat timing of both extracted levels); run 34: 559.9 ps | `make flat-timing`, runs/top_route_eco.rst |
 | clk_core skew across slices and top | at most 100 ps | 86.4 ps at SS (run 41, flat timing, after the spread repair of the allocator's count gate groups); run 37: 86.2 ps; run 34: 107.2 ps | `make flat-timing`, runs/top_route_eco.rst |
 | setup and hold inside the die, flat | no violation | runs 37 and 41: SS setup +33.3 ps, hold +14.6 ps; FF hold +6.0 ps, shift +11.6 ps | `make flat-timing`, runs/top_route_eco.rst |
 | egress ports at the top | 450 ps at the die edge | SS setup passes (run 37, sign-off); `eg*_ready` hold at FF -21.7 ps at 4 far-column endpoints (runs 37 and 41, as in run 34); run 31: -49.2 ps | top `signoff`, run 37; runs/top_route_eco.rst |
-| slice utilization | 53% at RTL freeze | 53.3% at the floorplan, 57.6% routed | runs/rtl_freeze.rst, slice `signoff` |
+| slice utilization | 53% at RTL freeze | 53.3% at the floorplan, 58% routed (run 42) | runs/rtl_freeze.rst, slice final stage |
 | channels between slices | at most 12 um | 11.96 um | `make top-check` |
-| SLVT share | at most 25% of cells | 2.5% of 40,609 slice cells (run 33), 11.4% of 30,539 top cells (run 37) | final stage summary, `top-check-final` |
+| SLVT share | at most 25% of cells | 2.5% of 40,385 slice cells (run 42), 11.4% of 30,539 top cells (run 37) | `floorplan-check-final`, `top-check-final` |
 | scan shift through every chain | all chains shift | slice: 4 of 4 chains; top with eight slices: all chains, 5,277 top scan flops (run 37) | `scan-check-final` |
 | four-state run of tdr_top after reset | no control output unknown | PASS, 264 of 264 flits | `make four-state` |
 | slice floorplan rules on the final database | all hold | all hold | `floorplan-check-final` |
@@ -195,8 +192,11 @@ models.
   iteration, in runs 36 and 38 alike, although pin access finds an access
   point for every pin; the route session restarts with that net unrouted,
   and why the router loses the access point was not traced.
-- The top's ECO has not yet been built on run 41 (run 38 was made on run 37,
-  on a machine whose build folder is gone). Its route session routes about
+- Neither level has a sign-off verdict on the current RTL: the full runs on
+  slice runs 42 and 43 had not ended, the top (run 44) had not reached its
+  final stage, and the top's ECO has not been built on it. The top's ECO
+  has not been built on run 41 either (run 38 was made on run 37, on a
+  machine whose build folder is gone). Its route session routes about
   9,300 nets again and has no fresh check beside them, since the checker's
   memory grows with the area it checks, so its routing check may find
   markers of the kind run 37 had.
@@ -211,8 +211,8 @@ models.
   where one stands within a track of a slice pin the route ECO stage cuts it
   back (62 strap ends in run 34). Moving those straps off the pin tracks in
   the grid stage would remove the cause; it has not been done.
-- The slice's `clk_egress` tree reads 137.6 ps against the plan's 110 ps
-  (run 33; three topologies tried, signoff/pending). The top's egress budget
+- The slice's `clk_egress` tree reads 137.1 ps against the plan's 110 ps
+  (run 42; three topologies tried, signoff/pending). The top's egress budget
   has to carry the difference.
 - The slice rebuilt from the committed files (run 33) did not repeat run 27's
   layout with the same scripts, and the cause was not traced; it needed the
@@ -229,10 +229,11 @@ models.
   egress clock 15 ps more uncertainty. That costs about 3,500 hold buffers
   (5,001 in all, 3% more cell area than run 23).
 - `make signoff` has not run end to end, so release 1.0 is not tagged.
-- Five mutants survive without a killing test because they change only an
-  order or a time that the interface leaves free (top 32, slice 5, 18, 101
-  and 102, runs/top_mutants.rst and runs/slice_mutants.rst); the rest of the
-  survivors are shown to change no port.
+- Four mutants survive without a killing test because they change only an
+  order or a time that the interface leaves free (slice 5, 18, 101 and 102,
+  runs/slice_mutants.rst); the top's mutant 0 changes only `cq` beats that the
+  allocator discards and is caught at the slice by `cq_stall`; the rest of the
+  survivors are shown to change no port (runs/top_mutants.rst).
 - The slice is 1.6 times the planned size (34,664 cells), so the die is
   about 735 x 324 um instead of 540 x 320 um.
 - The workload figure depends on the stimulus seed. Of the random-uniform
