@@ -132,8 +132,21 @@ sign-off and the top's route: lock, rebuilt, size, structure, design,
 crossings, equiv, placement, LVS, grid, electrical, parasitics, corners,
 slack, bench, routing, coverage, power, macros, constrained, clocks,
 exceptions, sdc, IR (0.37% on VDD, 0.46% on VSS), DRC and gatesim (24 of 24).
-Its mutant draw was still running when this record was written, so the run
-has no verdict. The same draw run alone (``signoff run
+It fails ``rtl``, the final netlist against the RTL, at 12,326 s:
+
+.. code-block:: text
+
+   FAIL  rtl          4 of 6 items passed, 12326 s
+           fail registers: 5508 of 10457 registers' next states differ from the RTL: u_xsrc.offer_after[1], ...
+           fail macros: 11 of 491 macro inputs differ from the RTL: u_token_store.u_bank1.u_ram/ce_in, ...
+           note: 7 registers of the RTL have no partner: u_token_store.slot_refs[15][3], u_egress.write_ptr[4], ...
+           note: 8 registers of the final netlist have no partner: _55709_, _55710_, _55711_, _55712_, ...
+
+The check passed on runs 33 and 39. ``equiv`` (the final netlist against
+synthesis) and gatesim pass on run 42, and the unmatched registers point at
+the pairing of registers rather than at one changed function, but the cause
+was not traced before this record was written. Its mutant draw was still
+running then, so the run had not ended. The same draw run alone (``signoff run
 signoff/tdr_slice.toml --only mutants -j 8``, 680 s) passes:
 
 .. code-block:: text

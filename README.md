@@ -16,9 +16,13 @@ slot's `cq` entry has left, and its checks disarm in test mode
 (runs/slice_cq_release.rst), so both levels are being laid out and signed off
 again. The slice's first closure on it (run 42, `make final-slice`) routes
 clean with SS setup +7.1 ps and FF hold +4.1 ps. Its full `signoff run
-signoff/tdr_slice.toml --record` had passed 26 checks (DRC, LVS, slack,
-gatesim 24 of 24, IR 0.37% and 0.46% among them) and was still running its
-mutant draw when this state was recorded, so it has no verdict yet; the same
+signoff/tdr_slice.toml --record` passes 26 checks (DRC, LVS, slack, equiv,
+gatesim 24 of 24, IR 0.37% and 0.46% among them) and fails `rtl`, the final
+netlist against the RTL: 4 of 6 items, with 5,508 of 10,457 registers' next
+states and 11 of 491 macro inputs not matched (first `u_xsrc.offer_after[1]`,
+7 RTL registers with no partner such as `u_token_store.slot_refs[15][3]`).
+The cause was not traced before this state was recorded; equiv, the final
+netlist against synthesis, passes. Its mutant draw was still running; the same
 draw run alone (`--only mutants`) passes, 27 of 30 and 15 of 20. The late kit
 update applied to it by ECO (run 43, `make eco-slice`) replaces its 17 banned
 instances and routes clean (SS setup +7.5 ps, FF hold +4.4 ps on the
@@ -192,6 +196,9 @@ models.
   iteration, in runs 36 and 38 alike, although pin access finds an access
   point for every pin; the route session restarts with that net unrouted,
   and why the router loses the access point was not traced.
+- Slice run 42 fails sign-off's `rtl` check (5,508 registers' next states
+  not matched to the RTL), which passed on runs 33 and 39 of the RTL before;
+  not traced.
 - Neither level has a sign-off verdict on the current RTL: the full runs on
   slice runs 42 and 43 had not ended, the top (run 44) had not reached its
   final stage, and the top's ECO has not been built on it. The top's ECO
