@@ -299,9 +299,42 @@ foreach net [dict values $nets] {
   }
 }
 puts "route_eco: [dict size $nets] nets routed again"
+# The router can stop with DRT-1231 on a pin whose net kept its wires, although pin access found
+# an access point for every pin: run 44 stopped in its second optimization iteration on
+# u_xbar.gen_source[3].flit[29]/SE, as the ECO's route did on another scan enable pin. The
+# named pins' nets then lose their wires as well and the route starts again, at most four times
+# in all. The router writes nothing to the database before it ends, so a new start sees the
+# wires as they were.
 set route_start [clock seconds]
-detailed_route -output_drc $reports/route_eco_changes_drc.rpt -verbose 1 -droute_end_iter 8
-puts "route_eco: the route of the changes took [expr {[clock seconds] - $route_start}] s"
+for {set attempt 1} {1} {incr attempt} {
+  set route_log $reports/route_eco_changes_$attempt.log
+  utl::teeFileBegin $route_log
+  set failed [catch {
+    detailed_route -output_drc $reports/route_eco_changes_drc.rpt -verbose 1 -droute_end_iter 8
+  } message]
+  utl::teeFileEnd
+  if {!$failed} {
+    break
+  }
+  set channel [open $route_log]
+  set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} [read $channel]]
+  close $channel
+  if {[llength $pins] == 0 || $attempt == 4} {
+    error "route_eco: detailed route stopped in attempt $attempt: $message"
+  }
+  foreach {- name} $pins {
+    set iterm [$block findITerm $name]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      error "route_eco: DRT-1231 names $name, which is no connected pin of the top"
+    }
+    set net [$iterm getNet]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    puts "route_eco: DRT-1231 at $name, wires of [$net getName] removed, route starts again"
+  }
+}
+puts "route_eco: the route of the changes took [expr {[clock seconds] - $route_start}] s in $attempt attempts"
 
 set rounds 1
 if {[info exists ::env(ROUTE_ECO_ROUNDS)] && $::env(ROUTE_ECO_ROUNDS) ne ""} {
