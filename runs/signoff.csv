@@ -1,19 +1,19 @@
 name,figure,value
 tdr_slice,bench_cycles_per_token,29.609
 tdr_slice,bench_stress_cycles_per_token,30.978
-tdr_slice,cell_area_um2,7149.46
+tdr_slice,cell_area_um2,7146.26
 tdr_slice,core_area_um2,20398.1
 tdr_slice,die_area_um2,21029.2
-tdr_slice,excepted_endpoints,4639
+tdr_slice,excepted_endpoints,4687
 tdr_slice,exceptions,19
-tdr_slice,hold_slack_ns,0.005074
+tdr_slice,hold_slack_ns,0.00408
 tdr_slice,max_delays_ns,12.676
 tdr_slice,period_ns,1.176
-tdr_slice,power_mw,31.2087
-tdr_slice,setup_slack_ns,0.009944
-tdr_slice,synth_cells,34664
-tdr_slice,timed_endpoints,44942
-tdr_slice,wire_length_um,296251
+tdr_slice,power_mw,31.3951
+tdr_slice,setup_slack_ns,0.007094
+tdr_slice,synth_cells,34407
+tdr_slice,timed_endpoints,44974
+tdr_slice,wire_length_um,299400
 tdr_slice_eco,bench_cycles_per_token,29.609
 tdr_slice_eco,bench_stress_cycles_per_token,30.978
 tdr_slice_eco,cell_area_um2,7154.97

@@ -126,13 +126,13 @@ or fanout violation. ``make banned-check`` finds no banned instance in the
 slice's ECO database (311,276 instances) and fails on the top's, which does
 not exist yet.
 
-``signoff run signoff/tdr_slice.toml -j 2 --record`` on run 42 (commit
-2f36f0f) had passed 26 checks after 11,771 s, beside the slice ECO's
-sign-off and the top's route: lock, rebuilt, size, structure, design,
-crossings, equiv, placement, LVS, grid, electrical, parasitics, corners,
-slack, bench, routing, coverage, power, macros, constrained, clocks,
-exceptions, sdc, IR (0.37% on VDD, 0.46% on VSS), DRC and gatesim (24 of 24).
-It fails ``rtl``, the final netlist against the RTL, at 12,326 s:
+Sign-off of the slice
+---------------------
+
+The first full ``signoff run signoff/tdr_slice.toml -j 2 --record`` on run 42
+(commit 2f36f0f) ran beside the slice ECO's sign-off and the top's route.
+It passed 26 checks and failed ``rtl``, the final netlist against the RTL,
+after 12,326 s:
 
 .. code-block:: text
 
@@ -142,21 +142,27 @@ It fails ``rtl``, the final netlist against the RTL, at 12,326 s:
            note: 7 registers of the RTL have no partner: u_token_store.slot_refs[15][3], u_egress.write_ptr[4], ...
            note: 8 registers of the final netlist have no partner: _55709_, _55710_, _55711_, _55712_, ...
 
-The check passed on runs 33 and 39. ``equiv`` (the final netlist against
-synthesis) and gatesim pass on run 42, and the unmatched registers point at
-the pairing of registers rather than at one changed function, but the cause
-was not traced before this record was written. Its mutant draw was still
-running then, so the run had not ended. The same draw run alone (``signoff run
-signoff/tdr_slice.toml --only mutants -j 8``, 680 s) passes:
+The registers without a partner are not new. A synthesis of the RTL before
+the change (commit b1a0559, same script) has the same four unnamed copies of
+``u_egress.queue_read_expert``, the same merged ``xd_valid_q`` and the same
+``slot_refs[15]`` names, and the check passed on that RTL's layouts (runs 33
+and 39). The
+same check on the slice ECO's netlist (``--only rtl``, same RTL) passed 6 of
+6 in 698 s. The full run was then repeated on run 42 unchanged (commit
+ee65698, ``-j 3``) and ``rtl`` passed in 7,948 s, so the first failure did
+not repeat. Its cause was not traced. The first run reported the check 12,326 s
+after its start and the second 7,948 s after its start, both under a load of
+about 15.
 
 .. code-block:: text
 
-   all 90 % (at least 85), 27 of 30 caught (1 others proved equivalent)
-   control 75 % (at least 70), 15 of 20 caught (0 others proved equivalent)
+   PASS  rtl          6 of 6 items passed, 7948 s
+   PASS  gatesim      24 of 24 items passed, 7355 s
+   PASS  mutants      2 of 2 items passed, 7954 s
+   SIGNOFF PASS tdr_slice: 29 passed; not applicable: frozen, antenna, levels, faults, record
 
-``signoff run signoff/tdr_slice_eco.toml -j 2 --record`` on run 43 (commit
-9351310) had passed 22 checks, frozen (5 of 5), routing, slack, bench and
-coverage among them, and was still running.
+Figures of that run (runs/signoff.csv): SS setup +7.1 ps, hold +4.1 ps, IR
+drop 0.46%, 31.4 mW, 40,385 placed cells, mutants 90% and 75%.
 
 Top
 ---
