@@ -441,7 +441,7 @@ is built. Area is standard cells plus macros.
      - `Candidate entries after an early walk end <slice_cq_release.rst>`_
    * - 43
      - slice
-     - ECO for the late kit update on run 42: 17 banned instances replaced, 124 cells added, 19 resized; full sign-off: 22 checks pass, run not ended
+     - ECO for the late kit update on run 42: 17 banned instances replaced, 124 cells added, 19 resized; full sign-off: 28 checks pass, rtl fails beside the mutant draw (passes alone, signoff/pending)
      - +7.5 (variant extraction)
      - 0.0
      - +4.4 at FF (variant extraction)

@@ -16,19 +16,19 @@ tdr_slice,timed_endpoints,44974
 tdr_slice,wire_length_um,299400
 tdr_slice_eco,bench_cycles_per_token,29.609
 tdr_slice_eco,bench_stress_cycles_per_token,30.978
-tdr_slice_eco,cell_area_um2,7154.97
+tdr_slice_eco,cell_area_um2,7159.36
 tdr_slice_eco,core_area_um2,20398.1
 tdr_slice_eco,die_area_um2,21029.2
-tdr_slice_eco,excepted_endpoints,4639
+tdr_slice_eco,excepted_endpoints,4687
 tdr_slice_eco,exceptions,19
-tdr_slice_eco,hold_slack_ns,0.011708
+tdr_slice_eco,hold_slack_ns,0.004399
 tdr_slice_eco,max_delays_ns,12.676
 tdr_slice_eco,period_ns,1.176
-tdr_slice_eco,power_mw,31.4083
-tdr_slice_eco,setup_slack_ns,0.007002
-tdr_slice_eco,synth_cells,34664
-tdr_slice_eco,timed_endpoints,44942
-tdr_slice_eco,wire_length_um,296366
+tdr_slice_eco,power_mw,31.6015
+tdr_slice_eco,setup_slack_ns,0.005026
+tdr_slice_eco,synth_cells,34407
+tdr_slice_eco,timed_endpoints,44974
+tdr_slice_eco,wire_length_um,299540
 tdr_top,bench_cycles_per_token,29.609
 tdr_top,bench_stress_cycles_per_token,30.978
 tdr_top,cell_area_um2,4934.92

@@ -164,6 +164,27 @@ about 15.
 Figures of that run (runs/signoff.csv): SS setup +7.1 ps, hold +4.1 ps, IR
 drop 0.46%, 31.4 mW, 40,385 placed cells, mutants 90% and 75%.
 
+``signoff run signoff/tdr_slice_eco.toml -j 2 --record`` on run 43 (commit
+ee65698) passes 28 checks, frozen (5 of 5), DRC, LVS, slack (SS setup
++5.0 ps, hold +4.4 ps), gatesim and mutants among them, and fails ``rtl`` in
+the same way as the first slice run:
+
+.. code-block:: text
+
+   FAIL  rtl          4 of 6 items passed, 10907 s
+           fail registers: 5511 of 10460 registers' next states differ from the RTL: u_xsrc.offer_after[1], ...
+           note: 4 registers of the final netlist have no partner: _55709_, _55710_, _55711_, _55712_
+   SIGNOFF FAIL tdr_slice_eco (not signed off): 28 passed; failed: rtl; not applicable: antenna, rebuilt, levels, faults, record
+
+The same configuration at the same commit, run with ``--only rtl``, passed
+6 of 6 before (698 s) and after (572 s) that run. The registers said to
+differ are exactly those that the surviving mutant 18 of the same run
+changes, the round robin's ``pool`` in the crossbar source (``later != 0``
+stuck at 0), and the 5,492 unmatched registers lie behind them. The check's
+verdict thus depends on what runs beside it, and a mutant's model appears to
+reach it. It is listed as the command's fault in signoff/pending, with the
+check run alone and the same run's equiv and gatesim standing in.
+
 Top
 ---
 
