@@ -296,8 +296,10 @@ Open items
 These hold for the first closure as it stands:
 
 * The slice of the current RTL is run 42, and its ECO for the late kit
-  update run 43. Both route clean. Run 42's sign-off fails its check of the
-  final netlist against the RTL (not yet traced), and run 43's had not ended. Its ``clk_egress`` tree reaches
+  update run 43. Both route clean. Run 42 is signed off (SIGNOFF PASS).
+  Run 43's sign-off passes every check but the one of the final netlist
+  against the RTL, which passes when run alone and is listed as the sign-off
+  command's fault. Run 42's ``clk_egress`` tree reaches
   the egress registers in 137.1 ps at SS against the 110 ps of the clock
   plan, and the top's egress budget must carry the difference.
 * The top has not been built on slice run 42. The figures below are of top

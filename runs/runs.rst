@@ -449,3 +449,13 @@ is built. Area is standard cells plus macros.
      - 0 router markers
      - 0 banned instances in 311,276
      - `Candidate entries after an early walk end <slice_cq_release.rst>`_
+   * - 44
+     - top
+     - on slice run 42: routed (15 markers after iteration 12), clock and shift sessions; the functional session's route stopped with DRT-1231 on a scan enable pin and routed again in the session (8 markers), marker round running at the last record
+     - not reported
+     - not reported
+     - not reported
+     - 0
+     - 8 router markers before the functional session's marker round
+     - not reported
+     - `Candidate entries after an early walk end <slice_cq_release.rst>`_

@@ -190,7 +190,30 @@ Top
 
 ``make final-top`` on slice run 42 (run 44) placed and built the tree and
 global route, and its detailed route stopped after iteration 12 as set, with
-15 router markers (run 41: 16), in 5,926 s beside both slice sign-offs. Its
-sessions on the extraction had not finished when this record was written, so
-the top has no final database, flat timing or sign-off on the current RTL,
-and its ECO has not been built.
+15 router markers (run 41: 16), in 5,926 s beside both slice sign-offs. The
+clock session routed its 4 buffers' leaves in 3,381 s and the shift session
+ended. The functional session's route of its changes then stopped:
+
+.. code-block:: text
+
+   [INFO DRT-0195] Start 2nd optimization iteration.
+   [ERROR DRT-1231] Pin u_xbar.gen_source\[3\].flit\[29\]$_DFF_P_/SE does not have access point
+   Error: route_eco.tcl, 303 DRT-1231
+
+This is the stop that the top ECO's route meets on another scan enable pin
+(runs 36 and 38), and it did not occur in run 41. The session now handles it
+as the ECO does, but without leaving the session: the named pins' nets lose
+their wires and the route starts again, at most four times. The router
+writes nothing to the database before it ends, so the new start sees the
+wires as they were. In run 44 the second attempt routed past the stop:
+
+.. code-block:: text
+
+   route_eco: DRT-1231 at u_xbar.gen_source\[3\].flit\[29\]$_DFF_P_/SE, wires of net19600 removed, route starts again
+   route_eco: the route of the changes took 5603 s in 2 attempts
+   route_eco: 8 router markers in build/flow/tdr_top/reports/route_eco_changes_drc.rpt
+   route_eco: round 1: 10 nets routed again
+
+The marker round was still routing when this record was written, so the top
+has no final database, flat timing or sign-off on the current RTL, and its
+ECO has not been built.
