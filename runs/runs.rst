@@ -451,11 +451,11 @@ is built. Area is standard cells plus macros.
      - `Candidate entries after an early walk end <slice_cq_release.rst>`_
    * - 44
      - top
-     - on slice run 42: routed (15 markers after iteration 12), clock and shift sessions; the functional session's route stopped with DRT-1231 on a scan enable pin and routed again in the session (8 markers), marker round running at the last record
+     - on slice run 42: routed (15 markers after iteration 12), clock and shift sessions; the functional session's route stopped with DRT-1231 on a scan enable pin and routed again in the session; 8 markers left after the marker round (M2 shorts beside the session's new buffers), final stage running at the last record
      - not reported
      - not reported
      - not reported
      - 0
-     - 8 router markers before the functional session's marker round
+     - 8 router markers after the functional session
      - not reported
      - `Candidate entries after an early walk end <slice_cq_release.rst>`_

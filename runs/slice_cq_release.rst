@@ -214,6 +214,25 @@ wires as they were. In run 44 the second attempt routed past the stop:
    route_eco: 8 router markers in build/flow/tdr_top/reports/route_eco_changes_drc.rpt
    route_eco: round 1: 10 nets routed again
 
-The marker round was still routing when this record was written, so the top
-has no final database, flat timing or sign-off on the current RTL, and its
-ECO has not been built.
+The marker round routed the 10 nets of those 8 markers again and left the
+same 8, at the same places:
+
+.. code-block:: text
+
+   Short M2 (390.4060 181.4760 390.4430 181.4940) net:_01248_, net:net21399
+   Short M2 (237.5500 167.7420 237.5870 167.7600) net:_00571_, net:net15855
+   Short M2 (402.6910 183.5460 402.7280 183.5640) net:net14246, net:net21399
+   Short M2 (235.2460 150.3360 235.2830 150.3540) net:clknet_0_u_alloc.gen_count\[76\].count_clk, net:net21396
+   Metal Spacing M3 (249.3900 150.3730 249.3910 150.4070) net:VSS, net:net21395
+   Lef58CutSpacingTable V3, twice on _00308_, and V4 on u_xbar.gen_dest\[6\].out_flit\[15\]
+
+Four of the five metal markers are on nets of buffers that this session's
+repair added in the allocator's and crossbar's densest rows
+(``load_slew21395``, ``load_slew21396``, ``wire21394``, ``wire21399``), and the
+first attempt had the same 8 after its second iteration, so the restart did
+not cause them. Run 41 ended this session with none. The session's single
+marker round cannot clear them, and the causes it mends do not cover them,
+so the next step is to keep those buffers off the crowded pin rows, or to
+mend these markers' cause, before the session runs again. The final stage
+was running on this database when this record was written; the top has no
+flat timing or sign-off on the current RTL, and its ECO has not been built.

@@ -42,8 +42,10 @@ final-top` on it) routed with 15 router markers after iteration 12, as run
 session's route stopped with DRT-1231 on a scan enable pin
 (`u_xbar.gen_source[3].flit[29]/SE`) in the second optimization iteration,
 as the top ECO's route had on another one; the session now removes that
-net's wires and routes again, and the second attempt ended with 8 router
-markers, which its marker round was routing when this state was recorded.
+net's wires and routes again. The second attempt and the marker round after
+it left 8 router markers, mostly M2 shorts beside buffers that the session's
+repair added in the spine's densest rows (run 41 left none), so run 44 needs
+that repair or its marker mending changed before its sign-off.
 Every top figure below is therefore of run 41, the top built on slice run 39
 of the RTL before the candidate store's change, and of run 38, its ECO on
 run 37. The top's own RTL changed only in its checks, which synthesis
