@@ -451,10 +451,10 @@ is built. Area is standard cells plus macros.
      - `Candidate entries after an early walk end <slice_cq_release.rst>`_
    * - 44
      - top
-     - on slice run 42: routed (15 markers after iteration 12), clock and shift sessions; the functional session's route stopped with DRT-1231 on a scan enable pin and routed again in the session; 8 markers left after the marker round (M2 shorts beside the session's new buffers), final stage running at the last record
-     - not reported
-     - not reported
-     - not reported
+     - on slice run 42: routed (15 markers after iteration 12), clock and shift sessions; the functional session's route stopped with DRT-1231 on a scan enable pin and routed again in the session; 8 markers left after the marker round (M2 shorts beside the session's new buffers); final stage
+     - +4.7 extracted at SS
+     - 0.0
+     - -28.0 at FF (eg*_ready, 4 endpoints); +23.8 at SS
      - 0
      - 8 router markers after the functional session
      - not reported

@@ -233,6 +233,17 @@ first attempt had the same 8 after its second iteration, so the restart did
 not cause them. Run 41 ended this session with none. The session's single
 marker round cannot clear them, and the causes it mends do not cover them,
 so the next step is to keep those buffers off the crowded pin rows, or to
-mend these markers' cause, before the session runs again. The final stage
-was running on this database when this record was written; the top has no
-flat timing or sign-off on the current RTL, and its ECO has not been built.
+mend these markers' cause, before the session runs again.
+
+The final stage on that database (``7_final``, 7_final.log) reads:
+
+.. code-block:: text
+
+   final: extracted ss setup wns 4.7 tns 0.0 hold wns 23.8 tns 0.0
+   final: extracted ff setup wns 171.0 tns 0.0 hold wns -28.0 tns -95.5
+
+The FF hold misses are the ``eg*_ready`` ports into the far columns' slices
+(eg4_ready -28.0 ps, eg0_ready -27.6 ps, eg7_ready -20.0 ps, eg3_ready
+-19.9 ps), the paths of the top's pending rows, 6.3 ps worse than run 41's
+-21.7 ps. No slew, capacitance or fanout violation is reported. The top has
+no sign-off on the current RTL, and its ECO has not been built.

@@ -45,7 +45,9 @@ as the top ECO's route had on another one; the session now removes that
 net's wires and routes again. The second attempt and the marker round after
 it left 8 router markers, mostly M2 shorts beside buffers that the session's
 repair added in the spine's densest rows (run 41 left none), so run 44 needs
-that repair or its marker mending changed before its sign-off.
+that repair or its marker mending changed before its sign-off. Its final
+stage reads SS setup +4.7 ps and FF hold -28.0 ps on `eg*_ready` (run 41:
+-21.7 ps).
 Every top figure below is therefore of run 41, the top built on slice run 39
 of the RTL before the candidate store's change, and of run 38, its ECO on
 run 37. The top's own RTL changed only in its checks, which synthesis
