@@ -451,7 +451,7 @@ is built. Area is standard cells plus macros.
      - `Candidate entries after an early walk end <slice_cq_release.rst>`_
    * - 44
      - top
-     - on slice run 42: routed (15 markers after iteration 12), clock and shift sessions; the functional session's route stopped with DRT-1231 on a scan enable pin and routed again in the session; 8 markers left after the marker round (M2 shorts beside the session's new buffers); final stage
+     - on slice run 42: routed (15 markers after iteration 12), clock and shift sessions; the functional session's route stopped with DRT-1231 on a scan enable pin and routed again in the session; 8 markers left after the marker round (M2 shorts beside the session's new buffers); final stage; flat timing at SS fails clk_core skew (118.8 ps, the top's own registers 450.0 to 568.8 ps)
      - +4.7 extracted at SS
      - 0.0
      - -28.0 at FF (eg*_ready, 4 endpoints); +23.8 at SS

@@ -245,5 +245,30 @@ The final stage on that database (``7_final``, 7_final.log) reads:
 The FF hold misses are the ``eg*_ready`` ports into the far columns' slices
 (eg4_ready -28.0 ps, eg0_ready -27.6 ps, eg7_ready -20.0 ps, eg3_ready
 -19.9 ps), the paths of the top's pending rows, 6.3 ps worse than run 41's
--21.7 ps. No slew, capacitance or fanout violation is reported. The top has
-no sign-off on the current RTL, and its ECO has not been built.
+-21.7 ps. No slew, capacitance or fanout violation is reported.
+
+On run 44, ``make top-check-final`` (SLVT 12.3% of 29,498 top cells),
+``make port-delay-check`` (1,048 egress ports in each mode) and the slice
+part of ``make scan-check-final`` pass. ``make flat-timing`` at SS passes
+setup (+34.0 ps) and hold (+11.9 ps) inside the die and fails the skew:
+
+.. code-block:: text
+
+   group         pins      min      max     mean
+   top           5277    450.0    568.8    518.8
+   u_slice0     10291    505.7    539.5    520.8
+   u_slice3     10291    488.6    522.4    503.6
+   insertion 568.8, skew 118.8
+   flat timing ss: FAIL: clk_core skew 118.8 ps over 100
+
+The spread is the top's own registers (run 41: 468.1 to 554.4 ps). The
+functional session's spread repair (route_core_spread.rpt) found the
+crossbar source 2 flit gate early (473.0 to 488.9 ps) and moved its gate and
+buffers from SLVT to LVT, and found the allocator's queue 7 entry gates late
+(566.8 to 568.8 ps) with no delay buffer of their own to remove, so it
+changed nothing at either end of the spread: the earliest registers at
+450.0 ps are not behind a gate group it treats, and the late ones need
+another remedy. The top's tree or spread repair has to change for the
+current slice before the session runs again. The FF corner of flat timing,
+the top part of the scan check, the top's sign-off and its ECO had not run
+when this record was written.

@@ -47,7 +47,10 @@ it left 8 router markers, mostly M2 shorts beside buffers that the session's
 repair added in the spine's densest rows (run 41 left none), so run 44 needs
 that repair or its marker mending changed before its sign-off. Its final
 stage reads SS setup +4.7 ps and FF hold -28.0 ps on `eg*_ready` (run 41:
--21.7 ps).
+-21.7 ps). Flat timing at SS passes setup and hold inside the die but reads
+118.8 ps of `clk_core` skew against 100, all of it among the top's own
+registers (450.0 to 568.8 ps), which the session's spread repair could not
+bring in; the top's tree or that repair has to change for this slice.
 Every top figure below is therefore of run 41, the top built on slice run 39
 of the RTL before the candidate store's change, and of run 38, its ECO on
 run 37. The top's own RTL changed only in its checks, which synthesis
