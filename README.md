@@ -36,9 +36,9 @@ against 110 ps (run 42), after three topologies were tried, because the clock
 pin sits on the spine side and the egress logic on the outer edge
 (runs/slice_clock_tree.rst, signoff/pending).
 
-The top has not yet been built to GDS on slice run 42. Run 44 (`make
-final-top` on it) routed with 15 router markers after iteration 12, as run
-41 did, and went through its clock and shift sessions. Its functional
+The top on slice run 42 (run 44, `make final-top`) reaches GDS but is not
+ready for sign-off. It routed with 15 router markers after iteration 12, as
+run 41 did, and went through its clock and shift sessions. Its functional
 session's route stopped with DRT-1231 on a scan enable pin
 (`u_xbar.gen_source[3].flit[29]/SE`) in the second optimization iteration,
 as the top ECO's route had on another one; the session now removes that
