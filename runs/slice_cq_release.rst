@@ -269,6 +269,6 @@ buffers from SLVT to LVT, and found the allocator's queue 7 entry gates late
 changed nothing at either end of the spread: the earliest registers at
 450.0 ps are not behind a gate group it treats, and the late ones need
 another remedy. The top's tree or spread repair has to change for the
-current slice before the session runs again. The FF corner of flat timing,
-the top part of the scan check, the top's sign-off and its ECO had not run
-when this record was written.
+current slice before the session runs again. Flat timing at FF passes, and
+``make scan-check-final`` passes at both levels (5,277 top scan flops). The
+top's sign-off and its ECO had not run when this record was written.
