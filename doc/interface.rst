@@ -408,10 +408,10 @@ offered to the crossbar when its payload is complete.
 Crossbar (xs, xd)
 -----------------
 
-A token is ready for the crossbar in its source slice when its walk has ended
-and its whole payload is in staging. Its pending set is the slices that own at
-least one granted expert. A token with no grant is dropped there and its staging
-slot freed.
+A token is ready for the crossbar in its source slice when its walk has ended,
+its `cq` entry has shown its last beat and its whole payload is in staging. Its
+pending set is the slices that own at least one granted expert. A token with no
+grant is dropped there and its staging slot freed.
 
 The source shows on `xs_req` the pending set of one ready token (zero when it
 has none). The scheduler in the top grants a source a nonempty subset of its

@@ -84,9 +84,10 @@ Token flow
 A token is parsed, staged and ranked in its own slice. When its candidate list
 is complete the candidate store sends it to the allocator, which returns a
 grant beat per granted candidate to the source slice. The source keeps the
-grants with the candidate list. Once the walk has ended and the whole payload
-is in staging, the source offers the token to the crossbar with its set of
-pending destinations, that is the slices that own at least one granted expert.
+grants with the candidate list. Once the walk has ended, the candidate list
+has shown its last beat on `cq` and the whole payload is in staging, the source
+offers the token to the crossbar with its set of pending destinations, that is
+the slices that own at least one granted expert.
 A token with no grant is dropped at this point.
 
 A crossbar transfer is 32 flits in 32 consecutive cycles and never stalls once
