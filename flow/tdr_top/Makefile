@@ -14,7 +14,7 @@ SLICE_SPEF ?= $(ROOT)/build/flow/tdr_slice/8_final.spef
 SLICE_SDC := $(ROOT)/constraints/tdr_slice.func.sdc
 SCAN_SWAP := $(ROOT)/flow/scripts/scan_swap.tcl
 
-.PHONY: synth abstract floorplan pdn place cts groute route final clean FORCE
+.PHONY: synth abstract floorplan pdn place cts groute route mend final clean FORCE
 
 synth: $(OUT)/1_synth.v
 abstract: $(VIEWS)/tdr_slice.lef
@@ -24,6 +24,7 @@ place: $(OUT)/4_place.odb
 cts: $(OUT)/5_cts.odb
 groute: $(OUT)/6_groute.odb
 route: $(OUT)/6_route.odb
+mend: $(OUT)/6_route_mend.odb
 final: $(OUT)/7_final.gds
 
 $(OUT)/synth.sum: FORCE
@@ -165,8 +166,29 @@ $(OUT)/6_route.odb: $(OUT)/route_eco.sum
 	export ROUTE_ECO_ROUNDS=$(ROUTE_ECO_ROUNDS); \
 	  $(ROUTE_OPENROAD) $(FLOW_DIR)/route_eco.tcl 2>&1 | tee $(LOGS)/6_route_eco.log
 
-$(OUT)/final.sum: FORCE $(OUT)/6_route.odb
-	$(call stamp,$(OUT)/6_route.odb $(FLOW_DIR)/final.tcl $(ROOT)/flow/scripts/final.tcl $(FLOW_DIR)/corners.tcl \
+# ROUTE MEND
+# The route ECO stage's database extracted, then the early registers' clock buffers and the
+# route of every remaining marker's neighbourhood. ROUTE_MEND_ROUNDS counts the rounds.
+ROUTE_MEND_ROUNDS ?= 2
+
+$(OUT)/route_eco_extract.sum: FORCE $(OUT)/6_route.odb
+	$(call stamp,$(OUT)/6_route.odb $(ROOT)/flow/scripts/extract.tcl $(EXTRACT_RULES))
+
+$(OUT)/6_route.spef: $(OUT)/route_eco_extract.sum
+	export EXTRACT_ODB=$(OUT)/6_route.odb EXTRACT_RULES=$(EXTRACT_RULES) EXTRACT_SPEF=$@; \
+	  $(OPENROAD) $(ROOT)/flow/scripts/extract.tcl 2>&1 | tee $(LOGS)/6_route_eco_extract.log
+
+$(OUT)/route_mend.sum: FORCE $(OUT)/6_route.spef
+	@echo "rounds '$(ROUTE_MEND_ROUNDS)'" > $(OUT)/route_mend_options.txt
+	$(call stamp,$(OUT)/route_mend_options.txt $(OUT)/6_route.odb $(OUT)/6_route.spef $(OUT)/reports/route_eco.rpt \
+	  $(FLOW_DIR)/route_mend.tcl $(ROOT)/eco/top_skew.tcl $(ROUTE_TIMING) $(ROOT)/flow/scripts/route_markers.tcl $(SDC_FILE))
+
+$(OUT)/6_route_mend.odb: $(OUT)/route_mend.sum
+	export ROUTE_MEND_ROUNDS=$(ROUTE_MEND_ROUNDS); \
+	  $(ROUTE_OPENROAD) $(FLOW_DIR)/route_mend.tcl 2>&1 | tee $(LOGS)/6_route_mend.log
+
+$(OUT)/final.sum: FORCE $(OUT)/6_route_mend.odb
+	$(call stamp,$(OUT)/6_route_mend.odb $(FLOW_DIR)/final.tcl $(ROOT)/flow/scripts/final.tcl $(FLOW_DIR)/corners.tcl \
 	  $(ROOT)/flow/tdr_slice/summary.tcl $(SDC_FILE) $(SLICE_GDS) $(ROOT)/flow/common.mk)
 
 $(OUT)/7_final.odb: $(OUT)/final.sum
