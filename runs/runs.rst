@@ -459,3 +459,13 @@ is built. Area is standard cells plus macros.
      - 8 router markers after the functional session
      - not reported
      - `Candidate entries after an early walk end <slice_cq_release.rst>`_
+   * - 45
+     - top
+     - run 44's functional session's database through the new route mend stage: clock buffers at the 12 earliest top registers, each remaining marker's neighbourhood (1,485 nets) routed again; final stage; flat timing passes at SS and FF (clk_core insertion 568.9 ps, skew 87.6 ps at SS)
+     - +4.7 extracted at SS
+     - 0.0
+     - -27.9 at FF (eg*_ready, 4 endpoints); +24.7 at SS
+     - 0
+     - 0 router markers after the mend's route, 0 in the fresh check beside the changed clock nets
+     - 29,532 top cells plus 8 slices
+     - `Candidate entries after an early walk end <slice_cq_release.rst>`_

@@ -272,3 +272,96 @@ another remedy. The top's tree or spread repair has to change for the
 current slice before the session runs again. Flat timing at FF passes, and
 ``make scan-check-final`` passes at both levels (5,277 top scan flops). The
 top's sign-off and its ECO had not run when this record was written.
+
+Route mend (run 45)
+~~~~~~~~~~~~~~~~~~~
+
+Both faults of run 44 are mended by a new stage on the routed database, after
+the functional session and before fill (flow/tdr_top/route_mend.tcl, ``make
+mend``), so that run 44's place, tree, route and repair sessions stand. It
+reads the functional session's database with its own extraction.
+
+The early end of the skew was twelve top registers without a clock gate,
+none of which the spread repair treats:
+
+.. code-block:: text
+
+   450.0 u_xbar.u_sched.gnt_mask[2]    leaf clkbuf_1_0_0_clk_core_registers_0_out
+   452.7 u_alloc.credit_batch_q[14]    leaf clkbuf_1_0_0_clk_core_registers_2_out_regs
+   453.6 u_xbar.u_sched.gnt_mask[3]    leaf clkbuf_1_1_0_clk_core_registers_0_out
+   ...
+   472.6 u_xbar.xd_valid[6]            leaf clkbuf_1_0_0_clk_core_registers_2_out_regs
+
+Five hang on the register tree's west branch (``clk_core_registers_0``, 450.0
+to 458.2 ps), placed beside slices 0 and 4 at x of 47 to 187 um, where the
+trunk passes early. Seven sit near the leaf buffers of the central branch,
+whose leaves reach over about 100 um and arrive at up to 519.8 ps. In a trial
+session, slower Vt on the west branch's buffers (SLVT to LVT, and its five
+delay buffers LVT to RVT) left the earliest top register at 452.6 ps, since
+the central branch's early registers share their leaves with later ones. So
+each register gets BUFx2 buffers at its clock pin, one at a time, until it arrives within 20 ps of the top registers' mean, with hold at
+its D and SI pins held to 10 ps at SS, TT and FF (SI timed with the test
+controls freed). At ``credit_batch_q[0]`` the second buffer left less hold at
+SI, and a hold cell ahead of that pin let it take three
+(reports/route_mend_skew.rpt):
+
+.. code-block:: text
+
+   top registers at SS before: 450.0 to 568.8 ps, mean 518.8 ps, spread 118.8 ps
+   u_alloc.credit_batch_q\[0\]$_DFF_P_: 457.1 to 506.3 ps with 3 buffers, hold cells at SI SI, hold at D and SI 18.1 to 17.8 ps
+   u_xbar.u_sched.gnt_mask\[2\]$_SDFF_PP0_: 450.0 to 506.5 ps with 3 buffers, hold cells at none, hold at D and SI 98.0 to 69.5 ps
+   top registers at SS after: 479.9 to 568.8 ps, mean 518.9 ps, spread 89.0 ps (the changed nets without parasitics)
+
+That adds 34 cells (32 buffers and 2 hold cells) and changes 39 nets. The
+late end (the allocator's queue 7 entry gates, 566.8 to 568.8 ps, behind
+delay buffers that other gates share) is left as it is.
+
+The 8 markers had come back unchanged when the marker round routed their own
+10 nets again, so the stage routes each marker's neighbourhood: the nets of
+every cell within 2 um of a marker (nets with a non-default rule or more than
+40 pins only when a marker names them), 1,485 nets with the changed ones. One
+route, 3,348 s, ended clean, and the router's checker afresh beside the
+changed clock nets found nothing:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 2772.
+   [INFO DRT-0199]   Number of violations = 136.
+   [INFO DRT-0199]   Number of violations = 112.
+   [INFO DRT-0199]   Number of violations = 0.
+   route_mend: round 1 took 3348 s in 1 attempts
+   route_mend: 0 router markers left
+   route_mend: 0 markers beside the changed clock nets
+
+The final stage on it reads SS setup +4.7 ps and hold +24.7 ps, FF hold
+-27.9 ps on the same ``eg*_ready`` paths, and no slew, capacitance or fanout
+violation:
+
+.. code-block:: text
+
+   final: extracted ss setup wns 4.7 tns 0.0 hold wns 24.7 tns 0.0
+   final: extracted ff setup wns 171.0 tns 0.0 hold wns -27.9 tns -95.5
+
+``make flat-timing`` on run 45 passes at both corners, and the skew is back
+inside its limit:
+
+.. code-block:: text
+
+   mode   setup WNS          TNS failing  hold WNS          TNS failing  unclocked  seconds
+   func        34.0          0.0       0      11.9          0.0       0          0      603
+   shift     8947.3          0.0       0      26.8          0.0       0          0      404
+   group         pins      min      max     mean
+   top           5277    481.3    568.9    519.0
+   u_slice3     10291    488.6    522.4    503.7
+   u_slice1     10291    509.5    543.2    524.5
+   insertion 568.9, skew 87.6
+   flat timing ss: PASS
+   flat timing ff: PASS
+
+At FF, hold inside the die is +5.1 ps in func and +8.2 ps in shift. The
+shift figure at SS fell from 36.1 to 26.8 ps: its worst path now ends at the
+SI pin of a delayed register (``u_xbar.u_sched.gnt_mask[50]`` to ``u_xbar.xd_valid[6]``,
+whose clock passes three of the new buffers). ``make top-check-final`` (SLVT 12.3%
+of 29,532 top cells), ``make port-delay-check`` (1,048 egress ports in each
+mode) and ``make scan-check-final`` (every chain of both levels, 5,277 top
+scan flops) pass.
