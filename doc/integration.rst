@@ -302,21 +302,17 @@ These hold for the first closure as it stands:
   command's fault. Run 42's ``clk_egress`` tree reaches
   the egress registers in 137.1 ps at SS against the 110 ps of the clock
   plan, and the top's egress budget must carry the difference.
-* The top has not been built on slice run 42. The figures below are of top
-  runs 41 and 38, built on the slice of the RTL before the candidate store
-  held a slot until its ``cq`` entry had left.
-* The top is not signed off. Run 41, on slice run 39, passes flat timing at
-  SS and FF inside the die, with 554.4 ps of ``clk_core`` insertion and
-  86.4 ps of skew at SS (limits 595 and 100). Its sign-off passes routing,
-  DRC, LVS, IR (2.28% on VDD, 2.22% on VSS at 268.3 mW) and every other check
-  but two: ``eg*_ready`` hold into the far columns' slices misses by 21.7 ps
-  at FF, and the shift mode's ``sdc`` item is open on the command's reading.
-  The run record *Repair on the routed, extracted levels* gives the figures.
+* The top on slice run 42 (run 45) passes flat timing at SS and FF inside
+  the die, with 568.9 ps of ``clk_core`` insertion and 87.6 ps of skew at SS
+  (limits 595 and 100), after the route mend stage put buffers at the clock
+  pins of the twelve earliest top registers. ``eg*_ready`` hold into the far
+  columns' slices misses by 27.9 ps at FF. The run record *Candidate entries
+  after an early walk end* gives the figures and the sign-off result.
 * The top's ECO for the late kit update (run 38, on top run 37) holds no
   banned instance, routes to no router marker and passes flat timing at SS
   (575.3 ps of ``clk_core`` insertion, 90.0 ps of skew), but misses
   ``eg*_ready`` hold at FF by 40.0 ps and has no full sign-off. It has not
-  been built on run 41.
+  been built on run 45 in full.
 * The views listed above were built by ``make views`` from slice run 33 and
   top run 37, of the RTL before that change. Of run 42 only the slice's pin
   table below has been built.

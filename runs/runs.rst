@@ -469,3 +469,13 @@ is built. Area is standard cells plus macros.
      - 0 router markers after the mend's route, 0 in the fresh check beside the changed clock nets
      - 29,532 top cells plus 8 slices
      - `Candidate entries after an early walk end <slice_cq_release.rst>`_
+   * - 46
+     - top
+     - ECO for the late kit update on run 45 with slice ECO run 43: 2,129 banned instances replaced, repair and route in two passes, shift timing; FLAT_ECO
+     - +3.9 extracted at SS (variant)
+     - 0.0
+     - -49.6 at FF (eg*_ready); +26.0 at SS
+     - not reported (incremental global route)
+     - 0 router markers after each pass
+     - 0 banned instances in 1,939,460
+     - `Candidate entries after an early walk end <slice_cq_release.rst>`_

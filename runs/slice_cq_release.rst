@@ -185,6 +185,17 @@ verdict thus depends on what runs beside it, and a mutant's model appears to
 reach it. It is listed as the command's fault in signoff/pending, with the
 check run alone and the same run's equiv and gatesim standing in.
 
+The full run was repeated on run 43 unchanged (commit ee813de, ``-j 2``),
+and ``rtl`` failed again inside it in the same way, on its 'tool:' row:
+
+.. code-block:: text
+
+   OPEN  rtl          4 of 6 items passed, 10918 s
+           fail registers: 5511 of 10460 registers' next states differ from the RTL: u_xsrc.offer_after[1], ...
+   SIGNOFF OPEN tdr_slice_eco (not signed off): 28 passed; open: rtl; not applicable: antenna, rebuilt, levels, faults, record
+
+Its figures equal the first run's, so runs/signoff.csv is unchanged.
+
 Top
 ---
 
@@ -365,3 +376,32 @@ whose clock passes three of the new buffers). ``make top-check-final`` (SLVT 12.
 of 29,532 top cells), ``make port-delay-check`` (1,048 egress ports in each
 mode) and ``make scan-check-final`` (every chain of both levels, 5,277 top
 scan flops) pass.
+
+Top ECO (run 46)
+~~~~~~~~~~~~~~~~
+
+``make eco-top`` on run 45 and slice ECO run 43 (run 46), beside run 45's
+sign-off, replaced 2,124 lowest-drive SLVT cells and 5 AOI and OAI gates of
+five or more inputs. Its first route took 4,647 s and its second, after the
+repair on its own extraction, 2,833 s; neither stopped on DRT-1231, and both
+ended with 0 router markers (reports/route_drc_7_first.rpt and
+route_drc_7_final.rpt):
+
+.. code-block:: text
+
+   eco: start, extracted, banned cells untimed ss setup wns -22.9 tns -255.0 hold wns 18.1 tns 0.0
+   final: extracted ss setup wns -0.1 tns -0.1 hold wns 26.0 tns 0.0
+   repair: after repair ss setup wns 3.9 tns 0.0 hold wns 26.0 tns 0.0
+   final: extracted ss setup wns 3.9 tns 0.0 hold wns 26.0 tns 0.0
+   final: extracted ff setup wns 149.2 tns 0.0 hold wns -49.6 tns -179.0
+   eco: final electrical violations slew 0, capacitance 0, fanout 0
+
+The FF hold misses are the ``eg*_ready`` paths of the first closure's
+pending rows, as in run 38 (-40.0 ps). The ECO's spread repair found the
+top's registers at 502.7 to 582.8 ps on the variant's extraction, and the
+allocator's queue 7 entry gates late with no delay buffer of their own, as in
+run 44. The frozen excepts were written again from run 45 and run 46
+(signoff/tdr_top_eco.frozen.toml, 509 instances).
+
+``make banned-check`` passes at both levels: no banned instance in the slice
+ECO's 311,276 instances and in the top ECO's 1,939,460.
