@@ -471,7 +471,7 @@ is built. Area is standard cells plus macros.
      - `Candidate entries after an early walk end <slice_cq_release.rst>`_
    * - 46
      - top
-     - ECO for the late kit update on run 45 with slice ECO run 43: 2,129 banned instances replaced, repair and route in two passes, shift timing; FLAT_ECO
+     - ECO for the late kit update on run 45 with slice ECO run 43: 2,129 banned instances replaced, repair and route in two passes, shift timing; flat timing at SS passes (clk_core insertion 583.2 ps, skew 80.0 ps)
      - +3.9 extracted at SS (variant)
      - 0.0
      - -49.6 at FF (eg*_ready); +26.0 at SS

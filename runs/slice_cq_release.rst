@@ -405,3 +405,48 @@ run 44. The frozen excepts were written again from run 45 and run 46
 
 ``make banned-check`` passes at both levels: no banned instance in the slice
 ECO's 311,276 instances and in the top ECO's 1,939,460.
+
+``make flat-timing-eco`` at SS passes on run 46 with slice ECO run 43:
+
+.. code-block:: text
+
+   mode   setup WNS          TNS failing  hold WNS          TNS failing  unclocked  seconds
+   func        25.1          0.0       0      12.1          0.0       0          0      642
+   shift     8938.2          0.0       0      36.0          0.0       0          0      474
+   top           5277    503.2    583.2    536.6
+   insertion 583.2, skew 80.0
+   flat timing ss: PASS
+
+At FF it passes too (hold inside the die +3.1 ps in func, +5.5 ps in shift).
+
+Sign-off of run 45
+~~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/tdr_top.toml -j 6 --record`` on run 45 (commit
+fca2ffd), beside the top ECO's build:
+
+.. code-block:: text
+
+   PASS  lvs          7 of 7 items passed, 4487 s
+   OPEN  slack        28 of 30 items passed, 2926 s
+           fail hold/func/FF: -0.027924 ns (at least 0), eg4_ready to u_slice4/eg_ready; 4 of 13525 endpoints miss
+   FAIL  clocks       5 of 7 items passed, 10878 s
+           fail slew/func/TT: 98.783 ps (at most 60), u_xbar.u_sched.gnt_mask[17]$_SDFF_PP0_/CLK; 2 of 5277 pins over
+   OPEN  sdc          19 of 21 items passed, 10890 s
+   PASS  ir           2 of 2 items passed, 11743 s
+
+Lock, size, design, structure, equiv (6 of 6), placement, bench, rtl,
+coverage, gatesim (24 of 24), mutants, grid, macros, parasitics,
+electrical, corners, power, crossings and constrained pass as well. The
+clock pin is a far pin of the leaf ``clkbuf_1_0_0_clk_core_registers_2_out_regs``,
+which the mend stage routed again after it moved three of that leaf's
+registers onto buffers of their own; the mend has no slew check on an
+extraction after its route, as the clock session has. It stands in
+signoff/pending with that next step. The ``sdc`` 'tool:' row was tried
+again and reads the shift mode's egress port delays against 486.6 ps
+([-0.4866, 3.513] ns), as before.
+DRC passes (3 of 3, 13,158 s; the deck ran on 489 of 2,442 windows, and
+409,002 markers in 18 rules that stock blocks break too are not judged). The
+routing check was still running its tiles when this record was written, so
+the run has no verdict and wrote no figures to runs/signoff.csv, which keeps
+run 41's top rows.

@@ -9,23 +9,23 @@ streams. It is built in ASAP7 for 850 MHz at SS (0.63 V, 100 C) as one hard
 partition, `tdr_slice`, placed eight times, and the top, `tdr_top`, which holds
 the allocator and the crossbar in a spine between two rows of slices.
 
-![Top run 37: two rows of four slices around the spine, with the port margins at the die edges](runs/top_final.png)
+![Top run 45: two rows of four slices around the spine, with the port margins at the die edges](runs/top_final.png)
 
 The design is not signed off. The RTL now holds a staging slot until the
 slot's `cq` entry has left, and its checks disarm in test mode
-(runs/slice_cq_release.rst), so both levels are being laid out and signed off
-again. The slice's first closure on it (run 42, `make final-slice`) routes
-clean with SS setup +7.1 ps and FF hold +4.1 ps, and its full `signoff run
+(runs/slice_cq_release.rst), and both levels have been laid out again. The
+slice's first closure on it (run 42, `make final-slice`) routes clean with SS setup +7.1 ps and FF hold +4.1 ps, and its full `signoff run
 signoff/tdr_slice.toml --record` (commit ee65698) ends SIGNOFF PASS with 29
 checks, DRC, LVS, rtl, gatesim 24 of 24 and IR 0.46% among them. An earlier
 full run on the same layout had failed `rtl`, and that did not repeat. The
 late kit update applied to it by ECO (run 43, `make eco-slice`) replaces its
 17 banned instances and routes clean; its full `signoff run
-signoff/tdr_slice_eco.toml --record` passes 28 checks (frozen, slack at SS
-+5.0 ps and hold +4.4 ps, DRC, LVS, gatesim among them) and fails `rtl`
-alone. That check passes 6 of 6 when run alone on the same files, and inside
-the full run it reports exactly the registers that a surviving mutant of the
-same run changes, so it stands in signoff/pending as the command's fault.
+signoff/tdr_slice_eco.toml --record`, run twice, passes 28 checks (frozen,
+slack at SS +5.0 ps and hold +4.4 ps, DRC, LVS, gatesim among them) and
+leaves `rtl` alone, which ends SIGNOFF OPEN (commit ee813de). That check
+passes 6 of 6 when run alone on the same files, and inside the full run it
+reports exactly the registers that a surviving mutant of the same run
+changes, both times, so it stands in signoff/pending as the command's fault.
 The RTL is frozen with the slice outline (runs/rtl_freeze.rst); the scan
 chains' order through the slices at the top and those two mends changed it
 since.
@@ -36,41 +36,43 @@ against 110 ps (run 42), after three topologies were tried, because the clock
 pin sits on the spine side and the egress logic on the outer edge
 (runs/slice_clock_tree.rst, signoff/pending).
 
-The top on slice run 42 (run 44, `make final-top`) reaches GDS but is not
-ready for sign-off. It routed with 15 router markers after iteration 12, as
-run 41 did, and went through its clock and shift sessions. Its functional
-session's route stopped with DRT-1231 on a scan enable pin
-(`u_xbar.gen_source[3].flit[29]/SE`) in the second optimization iteration,
-as the top ECO's route had on another one; the session now removes that
-net's wires and routes again. The second attempt and the marker round after
-it left 8 router markers, mostly M2 shorts beside buffers that the session's
-repair added in the spine's densest rows (run 41 left none), so run 44 needs
-that repair or its marker mending changed before its sign-off. Its final
-stage reads SS setup +4.7 ps and FF hold -28.0 ps on `eg*_ready` (run 41:
--21.7 ps). Flat timing at SS passes setup and hold inside the die but reads
-118.8 ps of `clk_core` skew against 100, all of it among the top's own
-registers (450.0 to 568.8 ps), which the session's spread repair could not
-bring in; the top's tree or that repair has to change for this slice.
-Every top figure below is therefore of run 41, the top built on slice run 39
-of the RTL before the candidate store's change, and of run 38, its ECO on
-run 37. The top's own RTL changed only in its checks, which synthesis
-drops; the slice gains one register per staging slot.
+The top on slice run 42 (runs 44 and 45, `make final-top`) routed with 15
+router markers after iteration 12, as run 41 did, and went through its
+clock, shift and functional sessions on its own extraction. The functional
+session's route stopped once with DRT-1231 on a scan enable pin and routed
+again after removing that net's wires, and it left 8 router markers; flat
+timing then read 118.8 ps of `clk_core` skew, set by twelve top registers
+without a clock gate at 450.0 to 472.6 ps. A route mend stage on that
+database (run 45, `make mend`, runs/slice_cq_release.rst) puts buffers at
+those registers' clock pins and routes each marker's neighbourhood again:
+0 router markers, SS setup +4.7 ps, FF hold -27.9 ps on `eg*_ready`. Flat
+timing passes at SS and FF with `clk_core` insertion 568.9 ps and skew
+87.6 ps, and the top's scan, floorplan and port delay checks pass.
+Its full `signoff run signoff/tdr_top.toml -j 6 --record` (commit fca2ffd)
+passes LVS, equiv 6 of 6, rtl, gatesim 24 of 24, electrical, crossings and IR
+among its checks; slack is open on `eg*_ready` hold at FF and `sdc` on its
+'tool:' row, and `clocks` fails on 2 of 5,277 top clock pins at TT
+(98.8 ps at `u_xbar.u_sched.gnt_mask[17]` against 60 ps), on a leaf that the
+mend routed again (signoff/pending). DRC passes as well. The routing check
+was still running when this was written, so the run has no verdict and no
+recorded figures yet; runs/signoff.csv still holds run 41's top rows.
+The top's ECO on run 45 (run 46, `make eco-top`) replaces 2,129 banned
+instances and routes to 0 router markers in both passes, with SS setup
++3.9 ps and FF hold -49.6 ps on the same `eg*_ready` ports; it has no
+sign-off run yet. The top's own RTL changed only in its checks,
+which synthesis drops; the slice gains one register per staging slot.
 
-Run 41 goes through sessions on its own extraction at SS, TT and FF after the
-route: clock pin slew, shift hold, and the functional repair, each routing
-its changes; the functional session also brings the allocator's count gate
-groups at the ends of the top's clock spread back in, with their Vt swaps
-ahead of the incremental global route, and runs the router's checker afresh
-beside the repaired nets (runs/top_route_eco.rst). Flat timing of both
-extracted levels passes setup and hold at SS and FF, with `clk_core`
-insertion 554.4 ps against 595 and skew 86.4 ps against 100. Its full
-`signoff run signoff/tdr_top.toml --record` passes 26 checks, routing, DRC,
-LVS and IR (2.28% on VDD, 2.22% on VSS at 268.3 mW) among them; slack is open
-on `eg*_ready` hold into the far columns' slices at FF (-21.7 ps, 4 endpoints
-in each mode), which is the limit of the top (the egress trunk is clocked
-about as late at FF as at SS, since its delay is mostly wire, while a delay
-cell on the port net costs 2.6 times at SS what it gives at FF), and `sdc` on
-its 'tool:' row.
+After the route the top goes through sessions on its own extraction at SS,
+TT and FF: clock pin slew, shift hold, the functional repair, which also
+brings the allocator's count gate groups at the ends of the top's clock
+spread back in, and the route mend, each routing its changes and the
+functional session and the mend running the router's checker afresh beside
+the clock nets they changed (runs/top_route_eco.rst,
+runs/slice_cq_release.rst). `eg*_ready` hold into the far columns' slices at
+FF is the limit of the top (-27.9 ps in run 45, 4 endpoints in each mode):
+the egress trunk is clocked about as late at FF as at SS, since its delay is
+mostly wire, while a delay cell on the port net costs 2.6 times at SS what it
+gives at FF.
 
 The late kit update applied to run 37 by ECO (run 38, `make eco-top`)
 replaces 2,124 banned instances, routes to 0 router markers (the router's
@@ -83,7 +85,7 @@ not signed off either.
 
 ## Targets and results
 
-Top figures are of runs 37, 38 and 41, on the RTL before the candidate store's change.
+Top figures of the first closure are of run 45; the top ECO's are of run 38, on the RTL before the candidate store's change.
 
 | target | limit | result | run |
 | --- | --- | --- | --- |
@@ -98,29 +100,29 @@ Top figures are of runs 37, 38 and 41, on the RTL before the candidate store's c
 | slice cells | about 22,000 (ceiling 44,000) | 34,490 at `CAND_DEPTH` 10 | slice synthesis, runs/slice_first_synthesis.rst |
 | top cells | about 18,000 (ceiling 36,000) | 21,980 plus 8 slices | top synthesis, runs/top_trial_placement.rst |
 | slice sign-off in full | SIGNOFF PASS | run 42: SIGNOFF PASS, 29 checks (commit ee65698; an earlier full run failed `rtl`, not repeated) | slice `signoff --record`, runs/slice_cq_release.rst |
-| slice ECO for the late kit update | SIGNOFF PASS, no banned instance | run 43 on run 42: 0 banned instances in 311,276; full sign-off SIGNOFF FAIL, 28 checks pass (setup +5.0 ps, hold +4.4 ps on the variant's extraction), `rtl` fails only beside the mutant draw and passes alone ('tool:' row in signoff/pending); runs 35 and 40 of the RTL before: SIGNOFF PASS | `make eco-slice`, `make banned-check`, `signoff run signoff/tdr_slice_eco.toml` |
-| top ECO for the late kit update | SIGNOFF PASS, no banned instance | run 38 on run 37: 0 banned instances in 1,937,146; SS setup +5.1 ps, FF hold -40.0 ps on `eg*_ready`, no slew pin, 0 router markers; flat timing at SS: setup +5.3 ps, hold +14.5 ps, `clk_core` insertion 575.3 ps and skew 90.0 ps; `signoff --only`: size, frozen, structure, power (270.8 mW), electrical, clocks, levels and IR (2.37% VDD, 2.31% VSS) pass, slack fails on that hold; full sign-off not run | `make eco-top`, `make banned-check`, `make flat-timing-eco`, runs/top_route_eco.rst |
+| slice ECO for the late kit update | SIGNOFF PASS, no banned instance | run 43 on run 42: 0 banned instances in 311,276; full sign-off, run twice: 28 checks pass (setup +5.0 ps, hold +4.4 ps on the variant's extraction), `rtl` fails only beside the mutant draw and passes alone ('tool:' row in signoff/pending), SIGNOFF OPEN (commit ee813de); runs 35 and 40 of the RTL before: SIGNOFF PASS | `make eco-slice`, `make banned-check`, `signoff run signoff/tdr_slice_eco.toml` |
+| top ECO for the late kit update | SIGNOFF PASS, no banned instance | run 46 on run 45: 0 banned instances in 1,939,460; SS setup +3.9 ps, FF hold -49.6 ps on `eg*_ready`, no slew pin, 0 router markers; flat timing: SS setup +25.1 ps, hold +12.1 ps, FF hold +3.1 ps, `clk_core` insertion 583.2 ps and skew 80.0 ps; sign-off not run (run 38 on run 37: `signoff --only` passed all but slack) | `make eco-top`, `make banned-check`, `make flat-timing-eco`, runs/slice_cq_release.rst |
 | slice setup, extracted, SS | no violation | +7.1 ps (run 42, final stage; sign-off slack passes) | slice `signoff` |
 | slice hold, extracted, SS and FF | no violation | +4.1 ps at FF (run 42, final stage; sign-off slack passes) | slice `signoff` |
 | slice routing and DRC | no violation | 0 router violations, routing, DRC and LVS pass (run 42) | slice `signoff` |
 | slice IR drop | at most 0.5% | 0.37% VDD, 0.46% VSS (run 42) | slice `signoff` |
 | clk_core insertion inside the slice | at most 240 ps, 40 ps spread | 193.8 to 227.8 ps at SS, spread 34.0 ps (run 42, extracted) | `make slice-clock-check` |
 | clk_egress insertion inside the slice | at most 110 ps | 137.1 ps at SS (run 42); 159.2 ps in run 27 | `make slice-clock-check`, runs/slice_clock_tree.rst |
-| clk_core insertion, top port to every register | at most 595 ps | 554.4 ps at SS (runs 37 and 41, flat timing of both extracted levels); run 34: 559.9 ps | `make flat-timing`, runs/top_route_eco.rst |
-| clk_core skew across slices and top | at most 100 ps | 86.4 ps at SS (run 41, flat timing, after the spread repair of the allocator's count gate groups); run 37: 86.2 ps; run 34: 107.2 ps | `make flat-timing`, runs/top_route_eco.rst |
-| setup and hold inside the die, flat | no violation | runs 37 and 41: SS setup +33.3 ps, hold +14.6 ps; FF hold +6.0 ps, shift +11.6 ps | `make flat-timing`, runs/top_route_eco.rst |
-| egress ports at the top | 450 ps at the die edge | SS setup passes (run 37, sign-off); `eg*_ready` hold at FF -21.7 ps at 4 far-column endpoints (runs 37 and 41, as in run 34); run 31: -49.2 ps | top `signoff`, run 37; runs/top_route_eco.rst |
+| clk_core insertion, top port to every register | at most 595 ps | 568.9 ps at SS (run 45, flat timing of both extracted levels); runs 37 and 41: 554.4 ps | `make flat-timing`, runs/slice_cq_release.rst |
+| clk_core skew across slices and top | at most 100 ps | 87.6 ps at SS (run 45, flat timing, after the route mend's buffers at the twelve earliest top registers); run 44: 118.8 ps; run 41: 86.4 ps | `make flat-timing`, runs/slice_cq_release.rst |
+| setup and hold inside the die, flat | no violation | run 45: SS setup +34.0 ps, hold +11.9 ps (shift +26.8 ps); FF hold +5.1 ps, shift +8.2 ps | `make flat-timing`, runs/slice_cq_release.rst |
+| egress ports at the top | 450 ps at the die edge | SS setup passes (run 45, sign-off); `eg*_ready` hold at FF -27.9 ps at 4 far-column endpoints (run 45; runs 37 and 41: -21.7 ps); run 31: -49.2 ps | top `signoff`, run 45; runs/top_route_eco.rst |
 | slice utilization | 53% at RTL freeze | 53.3% at the floorplan, 58% routed (run 42) | runs/rtl_freeze.rst, slice final stage |
 | channels between slices | at most 12 um | 11.96 um | `make top-check` |
-| SLVT share | at most 25% of cells | 2.5% of 40,385 slice cells (run 42), 11.4% of 30,539 top cells (run 37) | `floorplan-check-final`, `top-check-final` |
-| scan shift through every chain | all chains shift | slice: 4 of 4 chains; top with eight slices: all chains, 5,277 top scan flops (run 37) | `scan-check-final` |
+| SLVT share | at most 25% of cells | 2.5% of 40,385 slice cells (run 42), 12.3% of 29,532 top cells (run 45) | `floorplan-check-final`, `top-check-final` |
+| scan shift through every chain | all chains shift | slice: 4 of 4 chains; top with eight slices: all chains, 5,277 top scan flops (run 45) | `scan-check-final` |
 | four-state run of tdr_top after reset | no control output unknown | PASS, 264 of 264 flits | `make four-state` |
 | slice floorplan rules on the final database | all hold | all hold | `floorplan-check-final` |
-| top routing | no violation | no marker in sign-off's routing check (run 41); run 37's sign-off: 2 M6 spacing markers; run 30's: 16 | runs/top_route_eco.rst |
-| top floorplan rules on the final database | all hold | all hold (run 37) | `top-check-final` |
-| top sign-off in full | SIGNOFF PASS | run 41: SIGNOFF FAIL, 26 checks pass (routing, DRC and LVS among them); slack open on `eg*_ready` hold at FF (-21.7 ps) and sdc on its 'tool:' row, routing failed only on its own pending row, now removed; run 37: 24 checks, routing failed on 2 M6 spacing markers | top `signoff --record`, run 41; runs/top_route_eco.rst |
-| top IR drop | at most 2.5% (the top's share of 3%), drawn to 2.4% | 2.28% VDD, 2.22% VSS at 268.3 mW with each slice at its own run's 31.21 mW (runs 37 and 41); run 30: 2.26% and 2.24% at 267.4 mW | top `signoff`, run 41 |
-| top DRC | no class beyond a stock block's | no marker outside the 17 classes that stock blocks break too (runs 37 and 41, 489 of 2,442 windows; 407,547 markers in those classes not judged in run 41); run 30: 2 markers of M4.AUX.3 | top `signoff`, run 41 |
+| top routing | no violation | run 45: 0 router markers after the mend's route and 0 in its fresh check; sign-off's routing check had not ended; run 41: no marker in sign-off's check | runs/slice_cq_release.rst |
+| top floorplan rules on the final database | all hold | all hold (run 45) | `top-check-final` |
+| top sign-off in full | SIGNOFF PASS | run 45 (commit fca2ffd): LVS, DRC, IR, equiv, rtl, gatesim and the rest pass; slack open on `eg*_ready` hold at FF (-27.9 ps), sdc on its 'tool:' row, clocks fails on 2 clock pins' slew at TT (98.8 ps against 60); the routing check had not ended, so no verdict; run 41: SIGNOFF FAIL, 26 checks pass | top `signoff`, runs/slice_cq_release.rst |
+| top IR drop | at most 2.5% (the top's share of 3%), drawn to 2.4% | 2.16% VDD, 2.14% VSS (run 45, sign-off's ir log); runs 37 and 41: 2.28% and 2.22% at 268.3 mW | top `signoff`, run 45 |
+| top DRC | no class beyond a stock block's | no marker outside the 18 classes that stock blocks break too (run 45, 489 of 2,442 windows; 409,002 markers in those classes not judged); run 30: 2 markers of M4.AUX.3 | top `signoff`, run 45 |
 
 ## Using it
 
@@ -207,18 +209,22 @@ models.
   and why the router loses the access point was not traced.
 - Sign-off's `rtl` check gives different verdicts on the same files. On
   slice ECO run 43 it passes alone (`--only rtl`, twice) and fails inside
-  the full run, naming exactly the registers that surviving mutant 18 of the
+  both full runs, naming exactly the registers that surviving mutant 18 of the
   same run changes; on slice run 42 one full run failed it and the next
   passed. It is listed as the command's fault for the ECO configuration, and
   the slice's own configuration may meet it again in `make signoff`. No
   project check stands in, since it would copy the command's proof.
-- The top has no sign-off verdict on the current RTL: run 44 had not reached
-  its final stage, and the top's ECO has not been built on it. The top's ECO
-  has not been built on run 41 either (run 38 was made on run 37, on a
-  machine whose build folder is gone). Its route session routes about
-  9,300 nets again and has no fresh check beside them, since the checker's
-  memory grows with the area it checks, so its routing check may find
-  markers of the kind run 37 had.
+- The top's ECO on run 45 (run 46) has not been signed off; its build
+  finished beside run 45's sign-off, and `make banned-check` and
+  `make flat-timing-eco` at SS and FF pass on it (runs/slice_cq_release.rst). The top's ECO
+  route session routes about 9,300 nets again and has no fresh check beside
+  them, since the checker's memory grows with the area it checks, so its
+  routing check may find markers of the kind run 37 had.
+- The route mend stage's DRT-1231 restart repeats the route ECO stage's, and
+  its clock buffer and hold cell procedures repeat each other's shape
+  (`duplicates`); they stay until a run can rebuild the stages that read
+  them. The mend leaves the late end of the top's spread (the allocator's
+  queue 7 entry gates at 568.9 ps) as it is.
 - The shift mode's `sdc` item reads the same egress port delays against a
   mean arrival of 488.1 ps where the functional mode reads 0 (run 30); it is
   listed as the command's ('tool:'). `make port-delay-check` stands in for
