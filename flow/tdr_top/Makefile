@@ -14,7 +14,7 @@ SLICE_SPEF ?= $(ROOT)/build/flow/tdr_slice/8_final.spef
 SLICE_SDC := $(ROOT)/constraints/tdr_slice.func.sdc
 SCAN_SWAP := $(ROOT)/flow/scripts/scan_swap.tcl
 
-.PHONY: synth abstract floorplan pdn place cts groute route mend final clean FORCE
+.PHONY: synth abstract floorplan pdn place cts groute route mend slew final clean FORCE
 
 synth: $(OUT)/1_synth.v
 abstract: $(VIEWS)/tdr_slice.lef
@@ -25,6 +25,7 @@ cts: $(OUT)/5_cts.odb
 groute: $(OUT)/6_groute.odb
 route: $(OUT)/6_route.odb
 mend: $(OUT)/6_route_mend.odb
+slew: $(OUT)/6_route_slew.odb
 final: $(OUT)/7_final.gds
 
 $(OUT)/synth.sum: FORCE
@@ -187,8 +188,25 @@ $(OUT)/6_route_mend.odb: $(OUT)/route_mend.sum
 	export ROUTE_MEND_ROUNDS=$(ROUTE_MEND_ROUNDS); \
 	  $(ROUTE_OPENROAD) $(FLOW_DIR)/route_mend.tcl 2>&1 | tee $(LOGS)/6_route_mend.log
 
-$(OUT)/final.sum: FORCE $(OUT)/6_route_mend.odb
-	$(call stamp,$(OUT)/6_route_mend.odb $(FLOW_DIR)/final.tcl $(ROOT)/flow/scripts/final.tcl $(FLOW_DIR)/corners.tcl \
+# CLOCK PIN SLEW AFTER THE MEND
+# The route mend stage's database extracted, then the far pins of any leaf over the clock slew at
+# TT moved to buffers of their own and the changed leaves routed.
+$(OUT)/route_mend_extract.sum: FORCE $(OUT)/6_route_mend.odb
+	$(call stamp,$(OUT)/6_route_mend.odb $(ROOT)/flow/scripts/extract.tcl $(EXTRACT_RULES))
+
+$(OUT)/6_route_mend.spef: $(OUT)/route_mend_extract.sum
+	export EXTRACT_ODB=$(OUT)/6_route_mend.odb EXTRACT_RULES=$(EXTRACT_RULES) EXTRACT_SPEF=$@; \
+	  $(OPENROAD) $(ROOT)/flow/scripts/extract.tcl 2>&1 | tee $(LOGS)/6_route_mend_extract.log
+
+$(OUT)/route_slew.sum: FORCE $(OUT)/6_route_mend.spef
+	$(call stamp,$(OUT)/6_route_mend.odb $(OUT)/6_route_mend.spef $(FLOW_DIR)/route_slew.tcl $(ROUTE_TIMING) \
+	  $(ROOT)/flow/scripts/route_markers.tcl $(ROOT)/flow/scripts/route_retry.tcl $(SDC_FILE))
+
+$(OUT)/6_route_slew.odb: $(OUT)/route_slew.sum
+	$(ROUTE_OPENROAD) $(FLOW_DIR)/route_slew.tcl 2>&1 | tee $(LOGS)/6_route_slew.log
+
+$(OUT)/final.sum: FORCE $(OUT)/6_route_slew.odb
+	$(call stamp,$(OUT)/6_route_slew.odb $(FLOW_DIR)/final.tcl $(ROOT)/flow/scripts/final.tcl $(FLOW_DIR)/corners.tcl \
 	  $(ROOT)/flow/tdr_slice/summary.tcl $(SDC_FILE) $(SLICE_GDS) $(ROOT)/flow/common.mk)
 
 $(OUT)/7_final.odb: $(OUT)/final.sum
