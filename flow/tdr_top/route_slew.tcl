@@ -6,7 +6,8 @@
 # one of the leaf's far pins (2 of 5,277 pins). As in the clock session (route_clock.tcl), the pins
 # over 57 ps (3 ps of margin), grouped with those of the same leaf within 20 um, get a buffer at the
 # group's centroid on that leaf; the changed leaves are routed, with the router's checker run
-# afresh beside them.
+# afresh beside them. The buffers are named after the leaf with the suffix _slew_N, since the
+# clock session's _tt_N names are taken.
 source flow/tdr_top/route_timing.tcl
 source flow/scripts/route_markers.tcl
 source flow/scripts/route_retry.tcl
@@ -35,7 +36,8 @@ foreach pin [all_registers -clock_pins] {
   set slew [pin_slew $pin tt]
   set worst [expr {max($worst, $slew)}]
   if {$slew > $clock_slew_limit} {
-    dict lappend over [get_full_name [get_nets -of_objects $pin]] [list [sta::sta_to_db_pin $pin] $slew]
+    set iterm [sta::sta_to_db_pin $pin]
+    dict lappend over [$iterm getNet] [list $iterm $slew]
   }
 }
 set channel [open $reports/route_slew.rpt w]
@@ -45,8 +47,9 @@ puts [format "route_slew: worst clock pin slew %.1f ps at TT, %d leaf nets with 
         $worst [dict size $over] $clock_slew_limit]
 set added 0
 set moved {}
-dict for {name pins} $over {
-  incr added [split_far_pins [sta::sta_to_db_net [get_nets $name]] $pins $group_reach $split_cell tt route_slew]
+# Each leaf is the database net of its over-limit pins.
+dict for {net pins} $over {
+  incr added [split_far_pins $net $pins $group_reach $split_cell slew route_slew]
   foreach entry $pins {
     lappend moved [[lindex $entry 0] getInst]
   }
