@@ -479,3 +479,13 @@ is built. Area is standard cells plus macros.
      - 0 router markers after each pass
      - 0 banned instances in 1,939,460
      - `Candidate entries after an early walk end <slice_cq_release.rst>`_
+   * - 47
+     - top
+     - run 45's mend database through the new clock pin slew stage: the 2 far pins over 57 ps at TT of one leaf moved to a BUFx4, the leaf routed again; final stage; flat timing passes at SS and FF (clk_core insertion 568.9 ps, skew 86.6 ps at SS)
+     - +4.7 extracted at SS
+     - 0.0
+     - -27.9 at FF (eg*_ready, 4 endpoints); +24.1 at SS
+     - 0
+     - 0 router markers after the stage's route, 0 in the fresh check beside the changed nets
+     - 29,533 top cells plus 8 slices
+     - `Candidate entries after an early walk end <slice_cq_release.rst>`_

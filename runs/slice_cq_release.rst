@@ -447,6 +447,61 @@ again and reads the shift mode's egress port delays against 486.6 ps
 ([-0.4866, 3.513] ns), as before.
 DRC passes (3 of 3, 13,158 s; the deck ran on 489 of 2,442 windows, and
 409,002 markers in 18 rules that stock blocks break too are not judged). The
-routing check was still running its tiles when this record was written, so
-the run has no verdict and wrote no figures to runs/signoff.csv, which keeps
-run 41's top rows.
+routing check was still running its tiles when the run was stopped, so it has
+no verdict and wrote no figures to runs/signoff.csv.
+
+Clock pin slew after the mend (run 47)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A new stage after the mend (flow/tdr_top/route_slew.tcl, ``make slew``)
+reads the mend's database with its own extraction and does what the clock
+session does after the first route: the pins over 57 ps at TT, grouped with
+those of the same leaf within 20 um, move to a BUFx4 at the group's centroid
+on that leaf, and the changed leaves are routed, with the router's checker
+afresh beside them. The final stage reads its database. On run 45's mend
+database (reports/route_slew.rpt):
+
+.. code-block:: text
+
+   worst clock pin slew 98.8 ps at TT, 1 leaf nets with pins over 57.0 ps
+   route_slew: clknet_1_0_0_clk_core_registers_2_out_regs_slew_0 takes 2 pins off clknet_1_0_0_clk_core_registers_2_out_regs: u_xbar.u_sched.gnt_mask\[17\]$_SDFF_PP0_/CLK 98.8 ps, u_xbar.u_sched.gnt_mask\[20\]$_SDFF_PP0_/CLK 98.7 ps
+   u_xbar.u_sched.gnt_mask\[17\]$_SDFF_PP0_: on clknet_1_0_0_clk_core_registers_2_out_regs_slew_0_out, hold at D and SI 23.2 ps, clock pin slew 9.1 ps at TT (estimate)
+   u_xbar.u_sched.gnt_mask\[20\]$_SDFF_PP0_: on clknet_1_0_0_clk_core_registers_2_out_regs_slew_0_out, hold at D and SI 85.4 ps, clock pin slew 9.1 ps at TT (estimate)
+   route of 1 buffers' leaves: 0 router markers, 2781 s in 1 attempts
+   0 markers beside the changed nets in the fresh check
+
+The stage's first try stopped before any change: the buffer's name, the
+clock session's ``_tt_0`` on the same leaf, was taken, and the database gave
+no instance. Its buffers now take the suffix ``_slew_N``.
+
+The final stage (run 47) reads SS setup +4.7 ps and hold +24.1 ps, and FF
+hold -27.9 ps on the ``eg*_ready`` paths of the pending rows:
+
+.. code-block:: text
+
+   final: extracted ss setup wns 4.7 tns 0.0 hold wns 24.1 tns 0.0
+   final: extracted ff setup wns 171.0 tns 0.0 hold wns -27.9 tns -95.5
+
+Every register clock pin of the top at TT on the final extraction, read in a
+one-off OpenROAD session with the route sessions' views and the same slew
+query as the stage (not a committed check; sign-off's ``clocks`` judges): the worst is 28.3 ps, at
+``u_xbar.gen_source[3].flit[15]``, and none is over 57 ps.
+
+``make flat-timing`` on run 47 passes at both corners:
+
+.. code-block:: text
+
+   mode   setup WNS          TNS failing  hold WNS          TNS failing  unclocked  seconds
+   func        34.0          0.0       0      11.9          0.0       0          0      647
+   shift     8947.3          0.0       0      24.1          0.0       0          0      445
+   top           5277    482.2    568.9    519.0
+   insertion 568.9, skew 86.6
+   flat timing ss: PASS
+   flat timing ff: PASS
+
+At FF, hold inside the die is +5.1 ps in func and +6.2 ps in shift.
+``make top-check-final`` (SLVT 12.3% of 29,533 top cells), ``make
+port-delay-check`` (1,048 egress ports in each mode) and ``make
+scan-check-final`` (every chain of both levels, 5,277 top scan flops) pass on
+run 47.
+
