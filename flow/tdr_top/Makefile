@@ -14,7 +14,7 @@ SLICE_SPEF ?= $(ROOT)/build/flow/tdr_slice/8_final.spef
 SLICE_SDC := $(ROOT)/constraints/tdr_slice.func.sdc
 SCAN_SWAP := $(ROOT)/flow/scripts/scan_swap.tcl
 
-.PHONY: synth abstract floorplan pdn place cts groute route mend slew final clean FORCE
+.PHONY: synth abstract floorplan pdn place cts groute route mend slew trunk final clean FORCE
 
 synth: $(OUT)/1_synth.v
 abstract: $(VIEWS)/tdr_slice.lef
@@ -26,6 +26,7 @@ groute: $(OUT)/6_groute.odb
 route: $(OUT)/6_route.odb
 mend: $(OUT)/6_route_mend.odb
 slew: $(OUT)/6_route_slew.odb
+trunk: $(OUT)/6_route_trunk.odb
 final: $(OUT)/7_final.gds
 
 $(OUT)/synth.sum: FORCE
@@ -205,8 +206,18 @@ $(OUT)/route_slew.sum: FORCE $(OUT)/6_route_mend.spef
 $(OUT)/6_route_slew.odb: $(OUT)/route_slew.sum
 	$(ROUTE_OPENROAD) $(FLOW_DIR)/route_slew.tcl 2>&1 | tee $(LOGS)/6_route_slew.log
 
-$(OUT)/final.sum: FORCE $(OUT)/6_route_slew.odb
-	$(call stamp,$(OUT)/6_route_slew.odb $(FLOW_DIR)/final.tcl $(ROOT)/flow/scripts/final.tcl $(FLOW_DIR)/corners.tcl \
+# TRUNK SPACING AND SINGLE-NET MARKERS
+# The trunks' rule held to the LEF's spacing for its width, the area over the trunks checked afresh,
+# and the nets that the markers name routed again.
+$(OUT)/route_trunk.sum: FORCE $(OUT)/6_route_slew.odb
+	$(call stamp,$(OUT)/6_route_slew.odb $(FLOW_DIR)/route_trunk.tcl $(ROOT)/flow/scripts/route_layers.tcl \
+	  $(ROOT)/flow/scripts/route_markers.tcl $(ROOT)/flow/scripts/route_retry.tcl $(ROOT)/flow/scripts/nets_def.py)
+
+$(OUT)/6_route_trunk.odb: $(OUT)/route_trunk.sum
+	$(ROUTE_OPENROAD) $(FLOW_DIR)/route_trunk.tcl 2>&1 | tee $(LOGS)/6_route_trunk.log
+
+$(OUT)/final.sum: FORCE $(OUT)/6_route_trunk.odb
+	$(call stamp,$(OUT)/6_route_trunk.odb $(FLOW_DIR)/final.tcl $(ROOT)/flow/scripts/final.tcl $(FLOW_DIR)/corners.tcl \
 	  $(ROOT)/flow/tdr_slice/summary.tcl $(SDC_FILE) $(SLICE_GDS) $(ROOT)/flow/common.mk)
 
 $(OUT)/7_final.odb: $(OUT)/final.sum
