@@ -31,16 +31,16 @@ tdr_slice_eco,timed_endpoints,44974
 tdr_slice_eco,wire_length_um,299540
 tdr_top,bench_cycles_per_token,29.609
 tdr_top,bench_stress_cycles_per_token,30.978
-tdr_top,cell_area_um2,4934.92
+tdr_top,cell_area_um2,4820.37
 tdr_top,core_area_um2,237794
 tdr_top,die_area_um2,238249
 tdr_top,excepted_endpoints,2023
 tdr_top,exceptions,7
-tdr_top,hold_slack_ns,-0.02166
+tdr_top,hold_slack_ns,-0.027924
 tdr_top,max_delays_ns,1
 tdr_top,period_ns,1.176
-tdr_top,power_mw,268.281
-tdr_top,setup_slack_ns,0.005843
-tdr_top,synth_cells,21972
+tdr_top,power_mw,270.017
+tdr_top,setup_slack_ns,0.004741
+tdr_top,synth_cells,21565
 tdr_top,timed_endpoints,29185
-tdr_top,wire_length_um,915863
+tdr_top,wire_length_um,903380

@@ -505,3 +505,47 @@ port-delay-check`` (1,048 egress ports in each mode) and ``make
 scan-check-final`` (every chain of both levels, 5,277 top scan flops) pass on
 run 47.
 
+
+Sign-off of run 47
+~~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/tdr_top.toml -j 6 --record`` on run 47 (commit
+9dd7829), beside the first part of the top ECO's build on run 47 and the
+stage below, took 11,697 s:
+
+.. code-block:: text
+
+   FAIL  routing      4 of 5 items passed, 11697 s
+           fail rules/Metal_Spacing/M6: 8 in .../routing/violations.txt: _03451_ and clk_core_h_0_out at 244.596 162.592 um, _04333_ and clk_core_trunk_2_out at 238.476 157.952 um, _04523_ and clk_core_h_0_1_out at 231.996 149.984 um and 5 more
+           note: nets with a non-default rule were held to the LEF's spacing, not to that rule's
+   FAIL  clocks       7 of 8 items passed, 10522 s
+           fail pending/slew/*/TT: nothing fails under the pending row tdr_top:clocks:slew/*/TT: remove the row
+   OPEN  slack        28 of 30 items passed, 4518 s
+           fail hold/func/FF: -0.027924 ns (at least 0), eg4_ready to u_slice4/eg_ready; 4 of 13525 endpoints miss
+   OPEN  sdc          19 of 21 items passed, 10525 s
+   SIGNOFF FAIL tdr_top (not signed off): 25 passed; failed: routing, clocks; open: slack, sdc; not applicable: frozen, antenna, rebuilt, faults, record
+
+The clock pin slew passes: ``clocks`` failed only on its pending row, which
+had nothing left to fail and is removed. LVS, DRC (489 of 2,442 windows;
+409,010 markers in 18 rules that stock blocks break too, not judged), equiv
+6 of 6, rtl, gatesim 24 of 24, electrical, crossings, power (270.0 mW) and
+IR (2.16% VDD, 2.14% VSS) pass. The ``sdc`` 'tool:' row was tried again and
+reads against 486.6 ps as in run 45. runs/signoff.csv holds this run's top
+figures (replacing run 41's).
+
+The eight routing markers are M6 spacing between a signal wire and a clock
+trunk: six at x 228 to 247 um, beside the trunk buffers in the middle of the
+spine where the mend routed the neighbourhoods of run 44's markers again,
+and two at x 464.6 um beside ``clk_egress_east_out``. The trunk rule is
+three times the minimum width (0.096 um) at twice the minimum spacing
+(0.064 um), and the signal wires stand 0.064 um from the trunk; the
+technology LEF's M6 table asks 0.072 um beside any wire wider than 0.032 um.
+The router, and its checker run afresh on the flow's database, take a trunk
+wire at its rule's spacing and report nothing there, with the rule's spacing
+raised to 0.072 um as well (trial on run 47's database, boxes of 8 um around
+each marker). Read back from a DEF of the nets in which each wide segment is
+a RECT of its own, as sign-off reads them, the same checker reports them;
+the stage below counts seven of the eight, and leaves out the eighth
+(``_04333_``), whose box starts within 0.05 um of one of the checker's tile
+edges, where that stage takes a marker for an artefact of the tile. Run 41
+had none of these markers, and run 37 had two of the same kind.
