@@ -10,16 +10,17 @@
 # they take a wire of the rule as the rule's shape; they do once each wide segment is a shape of
 # its own, read back from a DEF of the nets alone with a RECT of the rule's width over it, which
 # is how sign-off reads them.
-# The same check shows M3 Min Width and end-of-line markers on single repair nets of the route ECO
-# stage, already in its database, that no fresh check of the earlier sessions counted, since
-# those count only markers between two nets.
+# The same check shows M3 Min Width and end-of-line markers on single nets, repair nets of the
+# route ECO stage among them. Sign-off's routing check left those of run 47 out, and in run 48
+# the nets of the first round's single-net markers came back from their route with the same
+# markers (net17806, net13496), so single-net markers are listed and their nets not routed again.
 # So the session writes the nets' wires as a DEF with those RECTs (flow/scripts/nets_def.py),
-# removes every wire and reads them back, raises the rule's spacing to the LEF's, and checks the whole die afresh in
-# pieces of at most 40 by 40 um (the checker's memory, see route_markers.tcl). A marker counts
-# unless it lies within 0.05 um of an edge of its piece or of the checker's tiles, where a check
-# over a box cuts wires. The nets that the counted markers name, other than the trunks, are
-# routed again among the wires read back, and the pieces around them checked again, for up to
-# two rounds.
+# removes every wire and reads them back, raises the rule's spacing to the LEF's, and checks the
+# whole die afresh in pieces of at most 40 by 40 um (the checker's memory, see route_markers.tcl).
+# A marker between two nets counts, also within 0.05 um of an edge of its piece or of the
+# checker's tiles, where a check over a box cuts wires (run 48 left out one there that sign-off
+# counts). The nets that the counted markers name, other than the trunks, are routed again among
+# the wires read back, and the pieces around them checked again, for up to two rounds.
 set out build/flow/tdr_top
 set reports $out/reports
 set top_layer M7
@@ -135,8 +136,9 @@ proc check_pieces {block pieces report} {
   set origin [$die xMin]
   set band [expr {round(0.05 * $dbu)}]
   set channel [open $report w]
+  set single_channel [open [file rootname $report]_single.txt w]
   set markers {}
-  set other 0
+  set single 0
   set start [clock seconds]
   foreach piece $pieces {
     lassign $piece x0 y0 x1 y1
@@ -156,8 +158,10 @@ proc check_pieces {block pieces report} {
           set cut 1
         }
       }
-      if {$cut} {
-        incr other
+      if {[llength [lsort -unique [dict get $marker sources]]] < 2} {
+        incr single
+        puts $single_channel "[dict get $marker type] on [dict get $marker layer] at [dict get $marker box]:\
+          [dict get $marker sources][expr {$cut ? " (at an edge)" : ""}]"
         continue
       }
       set key [list [dict get $marker type] [dict get $marker layer] [dict get $marker box]]
@@ -172,6 +176,7 @@ proc check_pieces {block pieces report} {
     }
   }
   close $channel
+  close $single_channel
   file delete $report.part
   $cells resetGrid
   foreach {axis coordinates} [list X $route_x Y $route_y] {
@@ -179,7 +184,7 @@ proc check_pieces {block pieces report} {
     $cells addGridPattern$axis [lindex $coordinates 0] [llength $coordinates] $pitch
   }
   puts "route_trunk: check of [llength $pieces] pieces in [expr {[clock seconds] - $start}] s:\
-        [llength $markers] markers, $other at a piece's or tile's edge left out"
+        [llength $markers] markers between two nets, $single of single nets listed"
   return $markers
 }
 
