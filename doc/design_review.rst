@@ -297,15 +297,17 @@ measured floorplan and delays. The review found items 19 to 21.
 
 Run status of items 19 to 21: the slice clock check on slice run 42 passes
 ``clk_core`` (193.8 to 227.8 ps) and fails ``clk_egress`` (137.1 ps against
-110 ps), which stays open. Flat timing of top run 45, on slice run 42,
-reads 568.9 ps of ``clk_core`` insertion and 87.6 ps of skew at SS (limits
-595 and 100), with the trunk and H-tree routed on M6 and M7; run 44 read
+110 ps), which stays open. Flat timing of top run 47, on slice run 42,
+reads 568.9 ps of ``clk_core`` insertion and 86.6 ps of skew at SS (limits
+595 and 100), with the trunk and H-tree routed on M6 and M7; run 45 read
+87.6 ps before the clock pin slew stage, and run 44 read
 118.8 ps before the route mend's buffers at the earliest top registers, and
 run 34 read 107.2 ps before the spread repair of the allocator's count gate
 groups.
-Sign-off measured the top's IR drop on the redrawn grid in run 41 at 2.28% on
-VDD and 2.22% on VSS at 268.3 mW, under the 2.4% that item 21 leaves for the
-ECO, and in the ECO's ``--only`` run 38 at 2.37% and 2.31%.
+Sign-off measured the top's IR drop on the redrawn grid in run 47 at 2.16% on
+VDD and 2.14% on VSS at 270.0 mW (run 41: 2.28% and 2.22% at 268.3 mW), under
+the 2.4% that item 21 leaves for the ECO, and in the ECO's ``--only`` run 38
+at 2.37% and 2.31%.
 
 These were also noted and are not faults. The first-grant latency is exactly
 the 5-cycle limit once the one-hot decode stage is counted, so no stage may be

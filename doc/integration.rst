@@ -302,17 +302,21 @@ These hold for the first closure as it stands:
   command's fault. Run 42's ``clk_egress`` tree reaches
   the egress registers in 137.1 ps at SS against the 110 ps of the clock
   plan, and the top's egress budget must carry the difference.
-* The top on slice run 42 (run 45) passes flat timing at SS and FF inside
-  the die, with 568.9 ps of ``clk_core`` insertion and 87.6 ps of skew at SS
+* The top on slice run 42 (run 47) passes flat timing at SS and FF inside
+  the die, with 568.9 ps of ``clk_core`` insertion and 86.6 ps of skew at SS
   (limits 595 and 100), after the route mend stage put buffers at the clock
-  pins of the twelve earliest top registers. ``eg*_ready`` hold into the far
-  columns' slices misses by 27.9 ps at FF. The run record *Candidate entries
-  after an early walk end* gives the figures and the sign-off result.
-* The top's ECO for the late kit update (run 38, on top run 37) holds no
-  banned instance, routes to no router marker and passes flat timing at SS
-  (575.3 ps of ``clk_core`` insertion, 90.0 ps of skew), but misses
-  ``eg*_ready`` hold at FF by 40.0 ps and has no full sign-off. It has not
-  been built on run 45 in full.
+  pins of the twelve earliest top registers and the clock pin slew stage
+  moved two far pins of one leaf to a buffer of their own. ``eg*_ready``
+  hold into the far columns' slices misses by 27.9 ps at FF. Its sign-off
+  fails on eight M6 spacing markers between signal wires and the clock
+  trunks, which the last routing stage routes again (run 48). The run record
+  *Candidate entries after an early walk end* gives the figures and the
+  sign-off results.
+* The top's ECO for the late kit update was last built on run 45 (run 46):
+  it holds no banned instance, routes to no router marker and passes flat
+  timing at SS and FF (583.2 ps of ``clk_core`` insertion, 80.0 ps of skew),
+  misses ``eg*_ready`` hold at FF by 49.6 ps and has no sign-off run. It has
+  to be built again on the current first closure.
 * The views listed above were built by ``make views`` from slice run 33 and
   top run 37, of the RTL before that change. Of run 42 only the slice's pin
   table below has been built.

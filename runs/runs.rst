@@ -157,7 +157,7 @@ is built. Area is standard cells plus macros.
      - -324.6 (``eg_ready``)
      - not routed
      - not routed
-     - 
+     -
      - `Top clock tree, first trial <top_cts_trial.rst>`_
    * - 15
      - slice
@@ -177,7 +177,7 @@ is built. Area is standard cells plus macros.
      - -5.8 (FF -89.9, ``eg_ready``)
      - 0
      - not routed
-     - 
+     -
      - `Top on the routed slice <top_route.rst>`_
    * - 17
      - top
@@ -187,7 +187,7 @@ is built. Area is standard cells plus macros.
      - -116.7 sign-off at FF (``eg2_ready``), -11.3 flat inside the die at FF
      - 0
      - 26,438 router violations
-     - 
+     -
      - `Top on the routed slice <top_route.rst>`_
    * - 18
      - top
@@ -197,7 +197,7 @@ is built. Area is standard cells plus macros.
      - -5.8 (FF -89.9)
      - 0
      - not finished
-     - 
+     -
      - `Top on the routed slice <top_route.rst>`_
    * - 19
      - top
@@ -488,4 +488,14 @@ is built. Area is standard cells plus macros.
      - 0
      - 0 router markers after the stage's route, 0 in the fresh check beside the changed nets
      - 29,533 top cells plus 8 slices
+     - `Candidate entries after an early walk end <slice_cq_release.rst>`_
+   * - 48
+     - top
+     - run 47's slew stage database through the new stage that reads the routed wires back from a DEF with the trunks' wide segments as RECTs: 27 markers in the first check (7 M6 spacing beside the trunks), one route round, no M6 spacing marker in the second check; stopped in its second round, no database
+     -
+     -
+     -
+     -
+     - 0 router markers after the first round; 9 single-net markers in the second check
+     -
      - `Candidate entries after an early walk end <slice_cq_release.rst>`_

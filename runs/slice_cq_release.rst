@@ -288,8 +288,7 @@ Route mend (run 45)
 ~~~~~~~~~~~~~~~~~~~
 
 Both faults of run 44 are mended by a new stage on the routed database, after
-the functional session and before fill (flow/tdr_top/route_mend.tcl, ``make
-mend``), so that run 44's place, tree, route and repair sessions stand. It
+the functional session and before fill (flow/tdr_top/route_mend.tcl, ``make -f flow/tdr_top/Makefile mend``), so that run 44's place, tree, route and repair sessions stand. It
 reads the functional session's database with its own extraction.
 
 The early end of the skew was twelve top registers without a clock gate,
@@ -453,7 +452,7 @@ no verdict and wrote no figures to runs/signoff.csv.
 Clock pin slew after the mend (run 47)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A new stage after the mend (flow/tdr_top/route_slew.tcl, ``make slew``)
+A new stage after the mend (flow/tdr_top/route_slew.tcl, ``make -f flow/tdr_top/Makefile slew``)
 reads the mend's database with its own extraction and does what the clock
 session does after the first route: the pins over 57 ps at TT, grouped with
 those of the same leaf within 20 um, move to a BUFx4 at the group's centroid
@@ -549,3 +548,43 @@ the stage below counts seven of the eight, and leaves out the eighth
 (``_04333_``), whose box starts within 0.05 um of one of the checker's tile
 edges, where that stage takes a marker for an artefact of the tile. Run 41
 had none of these markers, and run 37 had two of the same kind.
+
+Routed wires as sign-off reads them (run 48, stopped)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A last stage on the routed top (flow/tdr_top/route_trunk.tcl, ``make -f flow/tdr_top/Makefile trunk``), after the clock pin slew stage, writes the routed wires as a DEF of
+the nets alone, with a RECT of the trunk rule's width over each wide segment
+(flow/scripts/nets_def.py), removes every wire and reads them back. It
+raises the trunk rule's M6 and M7 spacing from 0.064 to 0.072 um, the LEF's
+for the rule's width, checks the whole die afresh in 171 pieces of at most 40
+by 40 um, routes again the nets that the markers name (not the trunks), and
+checks the pieces around them again. The checker's markers depend on the
+global route cells it is given: on the route's cells of 0.57 um it found
+neither the M6 spacing nor the M3 markers of run 47, on cells of 17/7 um (as
+sign-off checks) it finds both, so the check sets those cells and gives the
+route's back for the router.
+
+Run 48 ran that stage at commit b46572e on run 47's slew stage database:
+
+.. code-block:: text
+
+   route_trunk: check of 171 pieces in 977 s: 27 markers, 1 at a piece's or tile's edge left out
+   route_trunk: round 1: route 2590 s, 0 router markers
+   route_trunk: check of 39 pieces in 344 s: 9 markers, 0 at a piece's or tile's edge left out
+
+The first check counted 7 of sign-off's 8 M6 spacing markers, and 20 markers
+of single nets (M3 Min Width and end-of-line markers on repair nets of the
+functional session, one Corner Spacing on M5), which sign-off's check left
+out. After the route, no M6 spacing marker is left in the pieces checked
+again; 9 single-net markers are, net17806 and net13496 among them with the
+same markers as before their route, and three end-of-line markers on the
+trunk ``clk_core_h_1_1_out``. The stage then began a second round on the
+single nets; it was stopped there, since it could not end before the
+session's landing, so run 48 wrote no database and has no final stage.
+
+The stage now counts a marker between two nets also at an edge (run 48 left
+out ``_04333_`` beside ``clk_core_trunk_2_out`` there, which sign-off
+counts), and lists single-net markers without routing their nets again
+(commit bf9c7a2). It has not run in that form. The next steps are that
+stage, the final stage, flat timing and the top's checks on its result, the
+top's full sign-off, and the top ECO built on it.

@@ -9,7 +9,7 @@ streams. It is built in ASAP7 for 850 MHz at SS (0.63 V, 100 C) as one hard
 partition, `tdr_slice`, placed eight times, and the top, `tdr_top`, which holds
 the allocator and the crossbar in a spine between two rows of slices.
 
-![Top run 45: two rows of four slices around the spine, with the port margins at the die edges](runs/top_final.png)
+![Top run 47: two rows of four slices around the spine, with the port margins at the die edges](runs/top_final.png)
 
 The design is not signed off. The RTL now holds a staging slot until the
 slot's `cq` entry has left, and its checks disarm in test mode
@@ -36,56 +36,63 @@ against 110 ps (run 42), after three topologies were tried, because the clock
 pin sits on the spine side and the egress logic on the outer edge
 (runs/slice_clock_tree.rst, signoff/pending).
 
-The top on slice run 42 (runs 44 and 45, `make final-top`) routed with 15
+The top on slice run 42 (runs 44 to 48, `make final-top`) routed with 15
 router markers after iteration 12, as run 41 did, and went through its
-clock, shift and functional sessions on its own extraction. The functional
-session's route stopped once with DRT-1231 on a scan enable pin and routed
-again after removing that net's wires, and it left 8 router markers; flat
-timing then read 118.8 ps of `clk_core` skew, set by twelve top registers
-without a clock gate at 450.0 to 472.6 ps. A route mend stage on that
-database (run 45, `make mend`, runs/slice_cq_release.rst) puts buffers at
-those registers' clock pins and routes each marker's neighbourhood again:
-0 router markers, SS setup +4.7 ps, FF hold -27.9 ps on `eg*_ready`. Flat
-timing passes at SS and FF with `clk_core` insertion 568.9 ps and skew
-87.6 ps, and the top's scan, floorplan and port delay checks pass.
-Its full `signoff run signoff/tdr_top.toml -j 6 --record` (commit fca2ffd)
-passes LVS, equiv 6 of 6, rtl, gatesim 24 of 24, electrical, crossings and IR
-among its checks; slack is open on `eg*_ready` hold at FF and `sdc` on its
-'tool:' row, and `clocks` fails on 2 of 5,277 top clock pins at TT
-(98.8 ps at `u_xbar.u_sched.gnt_mask[17]` against 60 ps), on a leaf that the
-mend routed again (signoff/pending). DRC passes as well. The routing check
-was still running when this was written, so the run has no verdict and no
-recorded figures yet; runs/signoff.csv still holds run 41's top rows.
-The top's ECO on run 45 (run 46, `make eco-top`) replaces 2,129 banned
-instances and routes to 0 router markers in both passes, with SS setup
-+3.9 ps and FF hold -49.6 ps on the same `eg*_ready` ports; it has no
-sign-off run yet. The top's own RTL changed only in its checks,
-which synthesis drops; the slice gains one register per staging slot.
+clock, shift and functional sessions on its own extraction; the functional
+session left 8 router markers, and flat timing read 118.8 ps of `clk_core`
+skew. A route mend stage (run 45, `make -f flow/tdr_top/Makefile mend`) puts buffers at the clock pins
+of the twelve earliest top registers and routes each marker's neighbourhood
+again: 0 router markers, skew 87.6 ps. Run 45's sign-off found 2 clock pins
+over the slew limit at TT on a leaf that the mend routed again, so a clock
+pin slew stage after the mend (run 47, `make -f flow/tdr_top/Makefile slew`) moves them to a buffer
+of their own: the worst top clock pin then reads 28.3 ps at TT, flat timing
+passes at SS and FF (`clk_core` insertion 568.9 ps, skew 86.6 ps, hold
+inside the die +5.1 ps at FF), and the top's scan, floorplan and port delay
+checks pass (runs/slice_cq_release.rst).
+
+Run 47's full `signoff run signoff/tdr_top.toml -j 6 --record` (commit
+9dd7829) passes LVS, DRC, equiv 6 of 6, rtl, gatesim 24 of 24, electrical,
+crossings and IR (2.16% VDD, 2.14% VSS) among its checks, and the clock pin
+slew now passes; slack is open on `eg*_ready` hold at FF (-27.9 ps) and `sdc`
+on its 'tool:' row. It ends SIGNOFF FAIL: `clocks` failed only on its
+pending row, which had nothing left to fail and is removed, and `routing` on
+eight M6 spacing markers.
+The routing check counts markers that neither the router nor the stages'
+fresh checks saw: M6 spacing of 0.064 um between signal wires that the mend
+routed again and the 0.096 um clock trunks, where the technology LEF asks
+0.072 um beside a wire that wide (the router holds those wires only to the
+trunk rule's own spacing, 0.064 um). The router's checker on the flow's
+database reports them only once the wires are read back from a DEF with
+each wide trunk segment as a shape of its own, as sign-off reads them.
+A last stage (run 48, `make -f flow/tdr_top/Makefile trunk`) does that
+round trip, checks the whole die afresh and routes the marked nets again. In run 48 its first
+check counted 7 of the 8 M6 markers, and after one route round none was
+left; the session was stopped in a second round on single-net markers, which
+sign-off does not count, so run 48 has no database. The stage has changed
+since (two-net markers count at tile edges too; single-net ones are listed
+and not routed) and has not run in that form.
+The top's ECO was last built on run 45 (run 46: 2,129 banned instances
+replaced, 0 router markers, SS setup +3.9 ps, FF hold -49.6 ps on
+`eg*_ready`, flat timing passes); its build on run 47 was stopped when run
+47's routing markers were found, since the first closure changes again, and
+the top ECO has no sign-off run on the current RTL. The top's own RTL
+changed only in its checks, which synthesis drops; the slice gains one
+register per staging slot.
 
 After the route the top goes through sessions on its own extraction at SS,
 TT and FF: clock pin slew, shift hold, the functional repair, which also
 brings the allocator's count gate groups at the ends of the top's clock
-spread back in, and the route mend, each routing its changes and the
-functional session and the mend running the router's checker afresh beside
-the clock nets they changed (runs/top_route_eco.rst,
+spread back in, the route mend, the clock pin slew stage again, and the wire
+check on the nets read back from a DEF (runs/top_route_eco.rst,
 runs/slice_cq_release.rst). `eg*_ready` hold into the far columns' slices at
-FF is the limit of the top (-27.9 ps in run 45, 4 endpoints in each mode):
-the egress trunk is clocked about as late at FF as at SS, since its delay is
-mostly wire, while a delay cell on the port net costs 2.6 times at SS what it
-gives at FF.
-
-The late kit update applied to run 37 by ECO (run 38, `make eco-top`)
-replaces 2,124 banned instances, routes to 0 router markers (the router's
-DRT-1231 stop on one pin is handled by a restart with that net unrouted), and
-repairs a second time on its own extraction: SS setup +5.1 ps, no slew pin,
-no banned instance at either level (`make banned-check`), and flat timing
-passes at SS with `clk_core` insertion 575.3 ps and skew 90.0 ps. Its hold
-at FF misses on the same `eg*_ready` ports by 40.0 ps, so the top's ECO is
-not signed off either.
+FF is the limit of the top (-27.9 ps in runs 45 and 47, 4 endpoints in each
+mode): the egress trunk is clocked about as late at FF as at SS, since its
+delay is mostly wire, while a delay cell on the port net costs 2.6 times at
+SS what it gives at FF.
 
 ## Targets and results
 
-Top figures of the first closure are of run 45; the top ECO's are of run 38, on the RTL before the candidate store's change.
+Top figures of the first closure are of run 47 (run 48 where named); the top ECO's are of run 46, built on run 45.
 
 | target | limit | result | run |
 | --- | --- | --- | --- |
@@ -101,28 +108,28 @@ Top figures of the first closure are of run 45; the top ECO's are of run 38, on 
 | top cells | about 18,000 (ceiling 36,000) | 21,980 plus 8 slices | top synthesis, runs/top_trial_placement.rst |
 | slice sign-off in full | SIGNOFF PASS | run 42: SIGNOFF PASS, 29 checks (commit ee65698; an earlier full run failed `rtl`, not repeated) | slice `signoff --record`, runs/slice_cq_release.rst |
 | slice ECO for the late kit update | SIGNOFF PASS, no banned instance | run 43 on run 42: 0 banned instances in 311,276; full sign-off, run twice: 28 checks pass (setup +5.0 ps, hold +4.4 ps on the variant's extraction), `rtl` fails only beside the mutant draw and passes alone ('tool:' row in signoff/pending), SIGNOFF OPEN (commit ee813de); runs 35 and 40 of the RTL before: SIGNOFF PASS | `make eco-slice`, `make banned-check`, `signoff run signoff/tdr_slice_eco.toml` |
-| top ECO for the late kit update | SIGNOFF PASS, no banned instance | run 46 on run 45: 0 banned instances in 1,939,460; SS setup +3.9 ps, FF hold -49.6 ps on `eg*_ready`, no slew pin, 0 router markers; flat timing: SS setup +25.1 ps, hold +12.1 ps, FF hold +3.1 ps, `clk_core` insertion 583.2 ps and skew 80.0 ps; sign-off not run (run 38 on run 37: `signoff --only` passed all but slack) | `make eco-top`, `make banned-check`, `make flat-timing-eco`, runs/slice_cq_release.rst |
+| top ECO for the late kit update | SIGNOFF PASS, no banned instance | run 46 on run 45: 0 banned instances in 1,939,460; SS setup +3.9 ps, FF hold -49.6 ps on `eg*_ready`, no slew pin, 0 router markers; flat timing: SS setup +25.1 ps, hold +12.1 ps, FF hold +3.1 ps, `clk_core` insertion 583.2 ps and skew 80.0 ps; sign-off not run, and not yet built on the current first closure (run 38 on run 37: `signoff --only` passed all but slack) | `make eco-top`, `make banned-check`, `make flat-timing-eco`, runs/slice_cq_release.rst |
 | slice setup, extracted, SS | no violation | +7.1 ps (run 42, final stage; sign-off slack passes) | slice `signoff` |
 | slice hold, extracted, SS and FF | no violation | +4.1 ps at FF (run 42, final stage; sign-off slack passes) | slice `signoff` |
 | slice routing and DRC | no violation | 0 router violations, routing, DRC and LVS pass (run 42) | slice `signoff` |
 | slice IR drop | at most 0.5% | 0.37% VDD, 0.46% VSS (run 42) | slice `signoff` |
 | clk_core insertion inside the slice | at most 240 ps, 40 ps spread | 193.8 to 227.8 ps at SS, spread 34.0 ps (run 42, extracted) | `make slice-clock-check` |
 | clk_egress insertion inside the slice | at most 110 ps | 137.1 ps at SS (run 42); 159.2 ps in run 27 | `make slice-clock-check`, runs/slice_clock_tree.rst |
-| clk_core insertion, top port to every register | at most 595 ps | 568.9 ps at SS (run 45, flat timing of both extracted levels); runs 37 and 41: 554.4 ps | `make flat-timing`, runs/slice_cq_release.rst |
-| clk_core skew across slices and top | at most 100 ps | 87.6 ps at SS (run 45, flat timing, after the route mend's buffers at the twelve earliest top registers); run 44: 118.8 ps; run 41: 86.4 ps | `make flat-timing`, runs/slice_cq_release.rst |
-| setup and hold inside the die, flat | no violation | run 45: SS setup +34.0 ps, hold +11.9 ps (shift +26.8 ps); FF hold +5.1 ps, shift +8.2 ps | `make flat-timing`, runs/slice_cq_release.rst |
-| egress ports at the top | 450 ps at the die edge | SS setup passes (run 45, sign-off); `eg*_ready` hold at FF -27.9 ps at 4 far-column endpoints (run 45; runs 37 and 41: -21.7 ps); run 31: -49.2 ps | top `signoff`, run 45; runs/top_route_eco.rst |
+| clk_core insertion, top port to every register | at most 595 ps | 568.9 ps at SS (run 47, flat timing of both extracted levels); runs 37 and 41: 554.4 ps | `make flat-timing`, runs/slice_cq_release.rst |
+| clk_core skew across slices and top | at most 100 ps | 86.6 ps at SS (run 47, flat timing, after the route mend's buffers at the twelve earliest top registers); run 44: 118.8 ps; run 41: 86.4 ps | `make flat-timing`, runs/slice_cq_release.rst |
+| setup and hold inside the die, flat | no violation | run 47: SS setup +34.0 ps, hold +11.9 ps (shift +24.1 ps); FF hold +5.1 ps, shift +6.2 ps | `make flat-timing`, runs/slice_cq_release.rst |
+| egress ports at the top | 450 ps at the die edge | SS setup passes (run 47, sign-off); `eg*_ready` hold at FF -27.9 ps at 4 far-column endpoints (runs 45 and 47; runs 37 and 41: -21.7 ps); run 31: -49.2 ps | top `signoff`, run 47; runs/top_route_eco.rst |
 | slice utilization | 53% at RTL freeze | 53.3% at the floorplan, 58% routed (run 42) | runs/rtl_freeze.rst, slice final stage |
 | channels between slices | at most 12 um | 11.96 um | `make top-check` |
-| SLVT share | at most 25% of cells | 2.5% of 40,385 slice cells (run 42), 12.3% of 29,532 top cells (run 45) | `floorplan-check-final`, `top-check-final` |
-| scan shift through every chain | all chains shift | slice: 4 of 4 chains; top with eight slices: all chains, 5,277 top scan flops (run 45) | `scan-check-final` |
+| SLVT share | at most 25% of cells | 2.5% of 40,385 slice cells (run 42), 12.3% of 29,533 top cells (run 47) | `floorplan-check-final`, `top-check-final` |
+| scan shift through every chain | all chains shift | slice: 4 of 4 chains; top with eight slices: all chains, 5,277 top scan flops (run 47) | `scan-check-final` |
 | four-state run of tdr_top after reset | no control output unknown | PASS, 264 of 264 flits | `make four-state` |
 | slice floorplan rules on the final database | all hold | all hold | `floorplan-check-final` |
-| top routing | no violation | run 45: 0 router markers after the mend's route and 0 in its fresh check; sign-off's routing check had not ended; run 41: no marker in sign-off's check | runs/slice_cq_release.rst |
-| top floorplan rules on the final database | all hold | all hold (run 45) | `top-check-final` |
-| top sign-off in full | SIGNOFF PASS | run 45 (commit fca2ffd): LVS, DRC, IR, equiv, rtl, gatesim and the rest pass; slack open on `eg*_ready` hold at FF (-27.9 ps), sdc on its 'tool:' row, clocks fails on 2 clock pins' slew at TT (98.8 ps against 60); the routing check had not ended, so no verdict; run 41: SIGNOFF FAIL, 26 checks pass | top `signoff`, runs/slice_cq_release.rst |
-| top IR drop | at most 2.5% (the top's share of 3%), drawn to 2.4% | 2.16% VDD, 2.14% VSS (run 45, sign-off's ir log); runs 37 and 41: 2.28% and 2.22% at 268.3 mW | top `signoff`, run 45 |
-| top DRC | no class beyond a stock block's | no marker outside the 18 classes that stock blocks break too (run 45, 489 of 2,442 windows; 409,002 markers in those classes not judged); run 30: 2 markers of M4.AUX.3 | top `signoff`, run 45 |
+| top routing | no violation | run 47: 0 router markers after the slew stage's route; sign-off's routing check counts 8 M6 spacing markers between signal wires and the clock trunks (0.064 um against 0.072 um); run 48's stage left none of them after one round, and was stopped before writing its database; run 41: no marker | top `signoff`, runs/slice_cq_release.rst |
+| top floorplan rules on the final database | all hold | all hold (run 47) | `top-check-final` |
+| top sign-off in full | SIGNOFF PASS | run 47 (commit 9dd7829): SIGNOFF FAIL, 25 checks pass (LVS, DRC, IR, equiv, rtl, gatesim among them); routing fails on 8 M6 spacing markers, clocks only on a pending row with nothing left to fail (removed); slack open on `eg*_ready` hold at FF (-27.9 ps), sdc on its 'tool:' row; run 41: SIGNOFF FAIL, 26 checks pass | top `signoff`, runs/slice_cq_release.rst |
+| top IR drop | at most 2.5% (the top's share of 3%), drawn to 2.4% | 2.16% VDD, 2.14% VSS at 270.0 mW (runs 45 and 47); runs 37 and 41: 2.28% and 2.22% at 268.3 mW | top `signoff`, run 47 |
+| top DRC | no class beyond a stock block's | no marker outside the 18 classes that stock blocks break too (run 47, 489 of 2,442 windows; 409,010 markers in those classes not judged); run 30: 2 markers of M4.AUX.3 | top `signoff`, run 47 |
 
 ## Using it
 
@@ -192,21 +199,26 @@ models.
 
 ## Open
 
-- The top is not signed off. Run 41's full sign-off is open on `eg*_ready`
-  hold at FF (-21.7 ps at the far columns; three attempts, the cause and the
-  best balance in runs/top_route_eco.rst) and on the shift mode's `sdc`
-  'tool:' row, and failed otherwise only on the routing check's pending row
-  (run 37's two M6 markers, gone in run 41), which is removed; the run was
-  not repeated without that row.
-- The top's ECO (run 38) holds no banned instance and passes flat timing,
-  but misses `eg*_ready` hold at FF by 40.0 ps for the same cause, and its
-  full `signoff run signoff/tdr_top_eco.toml` has not run; with `--only`,
-  size, frozen, structure, power, electrical, clocks, levels and IR pass
-  (IR 2.37% and 2.31%), and slack fails on that hold alone. The ECO's
-  first route stops on one pin with DRT-1231 in its second optimization
-  iteration, in runs 36 and 38 alike, although pin access finds an access
-  point for every pin; the route session restarts with that net unrouted,
-  and why the router loses the access point was not traced.
+- The top is not signed off. Run 47's full sign-off fails on eight M6
+  spacing markers between signal wires and the clock trunks and is open on
+  `eg*_ready` hold at FF (-27.9 ps at the far columns; three attempts, the
+  cause and the best balance in runs/top_route_eco.rst) and on the shift
+  mode's `sdc` 'tool:' row. The last routing stage that routes those
+  markers' nets again has not completed a run (run 48 was stopped), so the
+  top has no final database without them, and no sign-off after run 47.
+- The trunk rule's spacing (0.064 um) is below what the LEF asks beside a
+  wire of the rule's width (0.072 um). The tree stage still writes the rule
+  so; the last routing stage raises it on the routed database. The next full
+  run of the top should take the LEF's spacing at the tree stage.
+- The top's ECO has to be built again on the current first closure; run 46
+  (on run 45) holds no banned instance, routes to 0 router markers and passes
+  flat timing at SS and FF, misses `eg*_ready` hold at FF by 49.6 ps for the
+  same cause as the first closure, and has no full sign-off. The ECO's first
+  route stopped on one pin with DRT-1231 in runs 36 and 38, although pin
+  access finds an access point for every pin; the route session restarts
+  with that net unrouted, and why the router loses the access point was not
+  traced. Its route session routes about 9,300 nets again and has no fresh
+  check of the kind the first closure's last stage now makes.
 - Sign-off's `rtl` check gives different verdicts on the same files. On
   slice ECO run 43 it passes alone (`--only rtl`, twice) and fails inside
   both full runs, naming exactly the registers that surviving mutant 18 of the
@@ -214,24 +226,20 @@ models.
   passed. It is listed as the command's fault for the ECO configuration, and
   the slice's own configuration may meet it again in `make signoff`. No
   project check stands in, since it would copy the command's proof.
-- The top's ECO on run 45 (run 46) has not been signed off; its build
-  finished beside run 45's sign-off, and `make banned-check` and
-  `make flat-timing-eco` at SS and FF pass on it (runs/slice_cq_release.rst). The top's ECO
-  route session routes about 9,300 nets again and has no fresh check beside
-  them, since the checker's memory grows with the area it checks, so its
-  routing check may find markers of the kind run 37 had.
-- The route mend stage's DRT-1231 restart repeats the route ECO stage's, and
-  its clock buffer and hold cell procedures repeat each other's shape
-  (`duplicates`); they stay until a run can rebuild the stages that read
-  them. The mend leaves the late end of the top's spread (the allocator's
+- The route mend stage's DRT-1231 restart repeats the route ECO stage's and
+  the shared one (flow/scripts/route_retry.tcl) that the later stages use,
+  and its clock buffer and hold cell procedures repeat each other's shape;
+  the clock pin slew stage repeats the clock session's opening and split,
+  and the last stage's rounds repeat route_markers.tcl's (`duplicates`).
+  They stay until a run can rebuild the stages that read them. The mend leaves the late end of the top's spread (the allocator's
   queue 7 entry gates at 568.9 ps) as it is.
 - The shift mode's `sdc` item reads the same egress port delays against a
   mean arrival of 488.1 ps where the functional mode reads 0 (run 30); it is
   listed as the command's ('tool:'). `make port-delay-check` stands in for
   it: every egress port on `clk_egress` from the die edge within each mode's
-  limits, passing on run 34 in both modes (1,048 ports), with
+  limits, passing on runs 34, 41, 45 and 47 in both modes (1,048 ports), with
   `make port-delay-check-fault` refusing a shift SDC 1 ns short. Tried again
-  on run 34 (`signoff --only sdc`), the item reads the same against 477.4 ps.
+  in run 47's full sign-off, the item reads the same against 486.6 ps.
 - The spine's M5 straps start at the slices' edge with a via stack, and
   where one stands within a track of a slice pin the route ECO stage cuts it
   back (62 strap ends in run 34). Moving those straps off the pin tracks in
