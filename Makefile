@@ -8,7 +8,7 @@ SLICE_OUT := build/flow/tdr_slice
 TOP_OUT := build/flow/tdr_top
 OPENROAD := openroad -exit -no_init -threads 4
 
-.PHONY: check model-tests designs bench bench-slice bench-top mutants coverage latency-fault cq-last-proof place-slice \
+.PHONY: check model-tests flow-script-tests designs bench bench-slice bench-top mutants coverage latency-fault cq-last-proof place-slice \
         place-top synth-top early early-slice early-top \
         floorplan-check floorplan-check-fault top-check top-check-fault scan-check four-state \
         slice-clock-check slice-clock-check-fault route-check-fault \
@@ -19,11 +19,15 @@ OPENROAD := openroad -exit -no_init -threads 4
 # The function checks and the slice flow share nothing but the sources, so CI runs them side by
 # side (make -j). Every sign-off run here gets a folder of its own, because a run empties its
 # folder first and refuses one that another run holds.
-check: model-tests designs four-state four-state-fault bench cq-stall mutants coverage place-slice early \
+check: model-tests flow-script-tests designs four-state four-state-fault bench cq-stall mutants coverage place-slice early \
        floorplan-check floorplan-check-fault
 
 model-tests:
 	python3 -m pytest -q tests/model
+
+# The flow's own Python scripts on small inputs, a bad one among them.
+flow-script-tests:
+	python3 -m pytest -q tests/flow
 
 # The design files follow the RTL and bench lists, so CI fails when they drift.
 designs:

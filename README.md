@@ -134,7 +134,7 @@ Top figures of the first closure are of run 47 (run 48 where named); the top ECO
 ## Using it
 
 The test command is `make check` (what `.ci/run` runs). It runs the reference
-model's tests, the design files, the four-state reset run and its fault case,
+model's tests, the tests of the flow's Python scripts (tests/flow), the design files, the four-state reset run and its fault case,
 the bench at both levels, the slice bench's `cq_stall` run (`make cq-stall`, Verilator), the mutants and coverage through `signoff`, the slice flow
 through placement, `signoff --early` on both levels, and the floorplan rule
 check with its fault cases (a turned SRAM, an SLVT share of 26% and a core cut
